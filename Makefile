@@ -41,7 +41,7 @@ early: part-place part-abstract top-synth
 # Every level from a clean checkout to GDS, the sign-off command on each level
 # and the project's own checks. Every check runs even when an earlier one has
 # failed, and the target fails at the end if any did.
-SIGNOFF_SCRIPTS := scan-shift xprop flat-timing slvt-share clock-report ir-sum \
+SIGNOFF_SCRIPTS := scan-shift xprop flat-timing slvt-share clock-report ir-sum eco1-reserve \
                    part-floorplan-check top-floorplan-check
 
 signoff: signoff-layout

@@ -228,6 +228,47 @@ ir-sum: $(PHYS_IR_DIR)/hzc_part.txt $(PHYS_IR_DIR)/hzc_top.txt $(PHYS_SCRIPTS)/i
 	  --report $(PHYS_IR_DIR)/summary.rpt $(PHYS_IR_DIR)/hzc_part.txt $(PHYS_IR_DIR)/hzc_top.txt
 
 # ----------------------------------------------------------------------------
+# ECO 1 reserve
+# ----------------------------------------------------------------------------
+# Partition only, slow corner, functional mode. The limit is the slack that
+# the ECO 1 gate needs on the compare and write-select paths.
+ECO1_RESERVE_PS  ?= 150
+ECO1_GATE_CELL   ?= AO21x1_ASAP7_75t_R
+ECO1_EXTRA_SDC   ?=
+ECO1_REPORT      ?= $(PHYS_STAGE_DIR)/eco1_reserve.rpt
+
+.PHONY: eco1-reserve
+eco1-reserve: $(PHYS_STAGE_DIR)/hzc_part.source $(PHYS_STAGE_DIR)/hzc_part.spef
+	mkdir -p $(dir $(ECO1_REPORT))
+	rm -f $(ECO1_REPORT)
+	ECO1_ODB=$(PHYS_PART_ODB) ECO1_SPEF=$(PHYS_STAGE_DIR)/hzc_part.spef \
+	ECO1_LIBS="$(PHYS_LIBS_slow)" ECO1_TREE_BUILT=$(PHYS_TREE_BUILT) \
+	ECO1_SDC=$(PHYS_PROJECT)/constraints/hzc_part_func.sdc ECO1_EXTRA_SDC="$(ECO1_EXTRA_SDC)" \
+	ECO1_LIMIT_PS=$(ECO1_RESERVE_PS) ECO1_GATE_CELL=$(ECO1_GATE_CELL) ECO1_REPORT=$(ECO1_REPORT) PLATFORM_DIR=$(PHYS_PLATFORM) \
+	  $(OPENROAD) -no_init -no_splash -threads 1 -exit \
+	  $(PHYS_SCRIPTS)/eco1_reserve.tcl > $(basename $(ECO1_REPORT)).log 2>&1 \
+	  || { tail -25 $(basename $(ECO1_REPORT)).log; exit 1; }
+	cat $(ECO1_REPORT)
+
+# Both cases run on the same database as the check. The fail case adds setup
+# uncertainty beyond any reserve, the pass case gives the merge registers a
+# second cycle.
+ECO1_CASES_DIR := $(PHYS_WORK)/cases
+
+.PHONY: eco1-reserve-cases
+eco1-reserve-cases:
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-reserve \
+	  ECO1_EXTRA_SDC=$(PHYS_PROJECT)/tests/cases/phys_eco1_fail/uncertainty.sdc \
+	  ECO1_REPORT=$(ECO1_CASES_DIR)/eco1_fail.rpt
+	grep -q '^eco1 reserve: .* FAIL$$' $(ECO1_CASES_DIR)/eco1_fail.rpt
+	@echo "phys_eco1_fail: fails on the ECO 1 reserve as expected"
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco1-reserve \
+	  ECO1_EXTRA_SDC=$(PHYS_PROJECT)/tests/cases/phys_eco1_pass/multicycle.sdc \
+	  ECO1_REPORT=$(ECO1_CASES_DIR)/eco1_pass.rpt
+	grep -q '^eco1 reserve: .* PASS$$' $(ECO1_CASES_DIR)/eco1_pass.rpt
+	@echo "phys_eco1_pass: passes the ECO 1 reserve as expected"
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 # Each target runs even when an earlier one fails, and the first failure is
