@@ -620,7 +620,7 @@ one phase of the loop, so the loop keeps turning for any reset combination.
 A phase of the loop takes at most four edges of the receiving clock (one
 lost to setup, two synchronizer stages and the answering flop). The four
 phases alternate between the clocks, so a round takes at most eight edges of
-each, about 88 ns in func mode. A snapshot round takes three more core edges
+each, about 88 ns in func mode. A snapshot round takes four more core edges
 for its segment loads. A core event reaches its count three core cycles
 later, then waits at most one snapshot round for the next round to start and
 four regclk edges to be captured, about 14 regclk cycles in all. A CONTROL
@@ -636,11 +636,18 @@ registered beside the unit that raises it and again beside the counters,
 because the two can stand several hundred micrometres apart along the spine.
 A count is held as four 8-bit segments with a registered carry between
 neighbours (COUNT_SEGMENT_W = 8). The longest increment path is then one
-segment wide, even when placement spreads a count's flops between the spine
-and an end zone. A carry out of segment k reaches segment k + 1 one cycle
+segment wide. A carry out of segment k reaches segment k + 1 one cycle
 later. The core loads segment k of every count into the held word k cycles
 after segment 0 and raises its request with the last segment, so the word
 holds the exact counts of one cycle.
+
+Each count has its own four clock gates for its held segments. In the first
+top tree a single gate per segment served all five counts, and its clock net
+drew segment k of every count together, so each count was spread over the
+die. Its carries then took -126 ps and the gate enables up to -615 ps. With
+gates of its own, a count's segments, carries, held flops and gates can be
+placed together. The start of a snapshot round is registered before segment 0
+loads, so each segment gate opens on a flop of the load sequence.
 
 9 Test
 ======
@@ -858,6 +865,62 @@ whole clock net as the capacitance of its clock pin, 808 fF, and no insertion
 delay. The top tree built against such views (run 014) reached one partition
 clock pin 1.96 ns after the edge at SS and was stopped, so the top tree is
 built only once routed views exist.
+
+11.3 Top clock gates
+--------------------
+
+A top clock gate is clocked 140 to 250 ps ahead of the flops that it drives,
+by its own delay and by the buffers that the tree builder places under it. The
+ICG needs about 80 ps of enable setup at SS, so an enable has about 600 ps of
+the cycle where a flop's data input has about 900 ps. In the first top tree,
+built on the placement of run 019, the worst setup paths ended on gate enables
+that carried a compare, an arbitration result or the prim_valid port (up to
+-615 ps). Every top gate enable is therefore a flop output, or an AND or OR of
+a few flop outputs, and value conditions are evaluated on the data side. The
+gates whose enables were changed are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Gate
+     - Enable
+     - Data side
+   * - primitive capture
+     - prim_ready (registered)
+     - loads the pins in every ready cycle, and capture_valid is prim_valid
+       and prim_ready
+   * - entry s of M[s]
+     - raise decode or refresh decode of s, registered one cycle ahead
+     - the larger of the raise and the held value, or of the raise and the
+       refresh value in a refresh cycle
+   * - router output j
+     - a link queue of the view may hold a head, or a query waits
+     - the picked head or the query, and upd_valid marks a send
+   * - raise register
+     - any link queue may hold a head
+     - raise_valid marks the updates that leave the router
+   * - result entry i
+     - step ready (registered), output space and tail = i
+     - the assembled step
+   * - held segment k of each count
+     - load stage k (registered)
+     - segment k of that count
+
+The table decodes its entries from the raise register and from the refresh
+engine's combine stage, one cycle ahead of the write. A raise therefore
+reaches M[s] by cycle U + 4 (section 5.1), and the refresh write keeps its
+cycle. The queue flag that opens the router gates is registered from the
+queue's head and its capture register, so it is high in every cycle with a
+head and one cycle longer. The primitive capture register and the router
+outputs also load in cycles without a transfer, which costs clock and spine
+power while the links are busy.
+
+Note that a register under these gates must not hold its value through a data
+mux whose select is the late condition alone, because synthesis turns such a
+mux into a second ICG with that condition as its enable. The select of an
+M[s] entry compares the raise with the held value itself, and synthesis keeps
+it as data.
 
 12 Timing budgets
 =================

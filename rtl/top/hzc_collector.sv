@@ -27,7 +27,8 @@ module hzc_collector
 
   logic [PARTS-1:0][2:0]       skid_count;
   logic [PARTS-1:0][RSP_W-1:0] skid_head;
-  logic [PARTS-1:0]            skid_filled;
+  logic [PARTS-1:0]            filled_next;
+  logic                        step_ready;
   logic                        step_pop;
 
   for (genvar j = 0; j < PARTS; j++) begin : g_skid
@@ -47,7 +48,17 @@ module hzc_collector
       .head      (skid_head[j])
     );
 
-    assign skid_filled[j] = skid_count[j] != 3'd0;
+    assign filled_next[j] = (skid_count[j] + 3'(rsp_valid[j]) - 3'(step_pop)) != 3'd0;
+  end
+
+  // All eight skids hold a response. The flag is registered from the next
+  // counts, so the output entry gates open on flops alone.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      step_ready <= 1'b0;
+    end else begin
+      step_ready <= &filled_next;
+    end
   end
 
   // ==========================================================================
@@ -117,7 +128,7 @@ module hzc_collector
   assign step.accept1 = accept1;
   assign step.tag     = tag_entry[tag_read_ptr];
 
-  assign step_pop = (&skid_filled) & out_space;
+  assign step_pop = step_ready & out_space;
 
   hzc_result_out u_out (
     .clk_core   (clk_core),

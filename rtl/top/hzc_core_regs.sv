@@ -142,14 +142,12 @@ module hzc_core_regs
   localparam int REFRESHES = 4;
   localparam int COUNTERS  = 5;
 
-  logic                                                         prim_seen;
-  logic                                                         reject_seen;
-  logic                                                         step_seen;
-  logic [UPD_LINKS-1:0]                                         update_seen;
-  logic                                                         refresh_seen;
-  logic [COUNTERS-1:0][2:0]                                     increment;
-  logic [COUNTERS-1:0][COUNT_SEGMENTS-1:0][COUNT_SEGMENT_W-1:0] count;
-  logic [COUNTERS-1:0][COUNT_SEGMENTS-1:1]                      carry;
+  logic                     prim_seen;
+  logic                     reject_seen;
+  logic                     step_seen;
+  logic [UPD_LINKS-1:0]     update_seen;
+  logic                     refresh_seen;
+  logic [COUNTERS-1:0][2:0] increment;
 
   // Events arrive registered at their sources, across the spine
   always_ff @(posedge clk_core) begin
@@ -174,31 +172,12 @@ module hzc_core_regs
   assign increment[UPDATES]   = 3'(update_seen[0]) + 3'(update_seen[1]) + 3'(update_seen[2]) + 3'(update_seen[3]);
   assign increment[REFRESHES] = 3'(refresh_seen);
 
-  // A count is a row of segments with a registered carry between them, so
-  // no increment path spans more than one segment. The held word takes
-  // segment k k cycles after segment 0 to make up for the carry delay.
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      count <= '0;
-      carry <= '0;
-    end else begin
-      for (int c = 0; c < COUNTERS; c++) begin
-        {carry[c][1], count[c][0]} <= {1'b0, count[c][0]} + (COUNT_SEGMENT_W + 1)'(increment[c]);
-        for (int k = 1; k < COUNT_SEGMENTS - 1; k++) begin
-          {carry[c][k+1], count[c][k]} <= {1'b0, count[c][k]} + (COUNT_SEGMENT_W + 1)'(carry[c][k]);
-        end
-        count[c][COUNT_SEGMENTS-1] <= count[c][COUNT_SEGMENTS-1] + COUNT_SEGMENT_W'(carry[c][COUNT_SEGMENTS-1]);
-      end
-    end
-  end
-
   // ==========================================================================
   // Snapshot out
   // ==========================================================================
 
   logic                      snapshot_ack_seen;
   logic                      snapshot_start;
-  logic [COUNT_SEGMENTS-1:1] snapshot_stage;
   logic [COUNT_SEGMENTS-1:0] snapshot_load;
 
   hzc_sync u_snapshot_sync (
@@ -209,17 +188,17 @@ module hzc_core_regs
   );
 
   // ---------------------------------------------------------------- load sequence
-  assign snapshot_start = settled & !snapshot_request & !snapshot_ack_seen & !(|snapshot_stage);
+  // Segment k loads in the cycle after the start plus k. The start itself
+  // is registered first, so every segment gate opens on a flop.
+  assign snapshot_start = settled & !snapshot_request & !snapshot_ack_seen & !(|snapshot_load);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      snapshot_stage <= '0;
+      snapshot_load <= '0;
     end else begin
-      snapshot_stage <= snapshot_load[COUNT_SEGMENTS-2:0];
+      snapshot_load <= {snapshot_load[COUNT_SEGMENTS-2:0], snapshot_start};
     end
   end
-
-  assign snapshot_load = {snapshot_stage, snapshot_start};
 
   // the request rises with the last segment
   always_ff @(posedge clk_core) begin
@@ -232,35 +211,55 @@ module hzc_core_regs
     end
   end
 
-  // ---------------------------------------------------------------- held word
+  // ---------------------------------------------------------------- counts and held word
   logic [COUNTERS-1:0][COUNT_SEGMENTS-1:0][COUNT_SEGMENT_W-1:0] held;
   logic                                                         held_ready;
 
-  for (genvar k = 0; k < COUNT_SEGMENTS; k++) begin : g_segment
-    logic                                     segment_clk;
-    logic [COUNTERS-1:0][COUNT_SEGMENT_W-1:0] stored;
+  // Each count has its own segment gates, so that its count, carry and held
+  // flops can be placed together. Gates shared by all five counts drew the
+  // counts apart and stretched both the carries and the gate enables.
+  for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
+    logic [COUNT_SEGMENTS-1:0][COUNT_SEGMENT_W-1:0] count;
+    logic [COUNT_SEGMENTS-1:1]                      carry;
 
-    hzc_clock_gate u_gate (
-      .clk       (clk_core),
-      .enable    (snapshot_load[k]),
-      .scan_en   (scan_en),
-      .gated_clk (segment_clk)
-    );
-
-    always_ff @(posedge segment_clk) begin
-      for (int c = 0; c < COUNTERS; c++) begin
-        stored[c] <= count[c][k];
+    // A count is a row of segments with a registered carry between them, so
+    // no increment path spans more than one segment. The held word takes
+    // segment k k cycles after segment 0 to make up for the carry delay.
+    always_ff @(posedge clk_core) begin
+      if (!rst_n) begin
+        count <= '0;
+        carry <= '0;
+      end else begin
+        {carry[1], count[0]} <= {1'b0, count[0]} + (COUNT_SEGMENT_W + 1)'(increment[c]);
+        for (int k = 1; k < COUNT_SEGMENTS - 1; k++) begin
+          {carry[k+1], count[k]} <= {1'b0, count[k]} + (COUNT_SEGMENT_W + 1)'(carry[k]);
+        end
+        count[COUNT_SEGMENTS-1] <= count[COUNT_SEGMENTS-1] + COUNT_SEGMENT_W'(carry[COUNT_SEGMENTS-1]);
       end
     end
 
-    for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
-      assign held[c][k] = stored[c];
-    end
+    for (genvar k = 0; k < COUNT_SEGMENTS; k++) begin : g_segment
+      logic                       segment_clk;
+      logic [COUNT_SEGMENT_W-1:0] stored;
 
-    if (k == COUNT_SEGMENTS - 1) begin : g_status
+      hzc_clock_gate u_gate (
+        .clk       (clk_core),
+        .enable    (snapshot_load[k]),
+        .scan_en   (scan_en),
+        .gated_clk (segment_clk)
+      );
+
       always_ff @(posedge segment_clk) begin
-        held_ready <= core_ready;
+        stored <= count[k];
       end
+
+      assign held[c][k] = stored;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (snapshot_load[COUNT_SEGMENTS-1]) begin
+      held_ready <= core_ready;
     end
   end
 

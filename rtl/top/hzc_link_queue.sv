@@ -14,6 +14,7 @@ module hzc_link_queue
   input  logic [UPD_W-1:0] upd_data,
   output logic             upd_credit,
   output logic             head_valid,
+  output logic             occupied,
   output logic [UPD_W-1:0] head_data,
   input  logic             head_pop
 );
@@ -62,6 +63,16 @@ module hzc_link_queue
   );
 
   assign head_valid = count != 4'd0;
+
+  // A head can only be present in a cycle after one was present or an
+  // entry was pushed, so this flag covers every cycle with a head.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      occupied <= 1'b0;
+    end else begin
+      occupied <= head_valid | capture_valid;
+    end
+  end
 
   // ==========================================================================
   // Credits

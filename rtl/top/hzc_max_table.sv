@@ -14,7 +14,7 @@ module hzc_max_table
   input  logic                                 fold_enable,
   input  logic [TILE_W-1:0]                    refresh_tile,
   output logic [DEPTH_W-1:0]                   fold_max,
-  input  logic                                 refresh_write,
+  input  logic                                 refresh_due,
   input  logic [DEPTH_W-1:0]                   refresh_max,
   output logic [SUPER_TILES-1:0][DEPTH_W-1:0]  maxima
 );
@@ -60,13 +60,41 @@ module hzc_max_table
   end
 
   // ==========================================================================
+  // Entry decode
+  // ==========================================================================
+
+  logic [SUPER_TILES-1:0]      raise_next;
+  logic [SUPER_TILES-1:0][1:0] link_next;
+  logic [SUPER_TILES-1:0]      refresh_next;
+
+  // Surviving raises have distinct tiles, so each entry matches one link at
+  // most and the link number can be merged with an OR.
+  always_comb begin
+    for (int s = 0; s < SUPER_TILES; s++) begin
+      raise_next[s] = 1'b0;
+      link_next[s]  = '0;
+      for (int n = 0; n < UPD_LINKS; n++) begin
+        logic match;
+
+        match         = survivor[n] & (raise_tile[n] == TILE_W'(s));
+        raise_next[s] = raise_next[s] | match;
+        link_next[s]  = link_next[s] | ({2{match}} & 2'(n));
+      end
+      refresh_next[s] = refresh_due & (refresh_tile == TILE_W'(s));
+    end
+  end
+
+  // ==========================================================================
   // Write candidates
   // ==========================================================================
 
-  logic                                candidate_clk;
-  logic [UPD_LINKS-1:0]                candidate_valid;
-  logic [UPD_LINKS-1:0][TILE_W-1:0]    candidate_tile;
-  logic [UPD_LINKS-1:0][DEPTH_W-1:0]   candidate_max;
+  logic                              candidate_clk;
+  logic [UPD_LINKS-1:0][DEPTH_W-1:0] candidate_max;
+  logic [SUPER_TILES-1:0][1:0]       entry_link;
+  logic [SUPER_TILES-1:0]            entry_raise;
+  logic [SUPER_TILES-1:0]            entry_refresh;
+  logic                              clearing;
+  logic [DEPTH_W-1:0]                refresh_level;
 
   hzc_clock_gate u_candidate_gate (
     .clk       (clk_core),
@@ -76,68 +104,51 @@ module hzc_max_table
   );
 
   always_ff @(posedge candidate_clk) begin
-    candidate_tile <= raise_tile;
-    candidate_max  <= raise_max;
+    candidate_max <= raise_max;
+    entry_link    <= link_next;
   end
 
+  // Reset loads the far depth into every entry through the refresh path
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      candidate_valid <= '0;
+      entry_raise   <= '0;
+      entry_refresh <= '1;
+      clearing      <= 1'b1;
     end else begin
-      candidate_valid <= survivor;
+      entry_raise   <= raise_next;
+      entry_refresh <= refresh_next;
+      clearing      <= 1'b0;
     end
   end
+
+  assign refresh_level = refresh_max | {DEPTH_W{clearing}};
 
   // ==========================================================================
   // Entry writes
   // ==========================================================================
 
-  logic [UPD_LINKS-1:0] refresh_match;
-  logic [DEPTH_W-1:0]   refresh_raise;
-  logic [DEPTH_W-1:0]   refresh_value;
-
-  // A raise to the refreshed tile in the write cycle is merged with the
-  // refresh value, which already holds every earlier update to that tile.
-  // Reset loads the far depth through the same path.
-  always_comb begin
-    refresh_raise = '0;
-    for (int n = 0; n < UPD_LINKS; n++) begin
-      refresh_match[n] = candidate_valid[n] & (candidate_tile[n] == refresh_tile);
-      refresh_raise    = refresh_raise | ({DEPTH_W{refresh_match[n]}} & candidate_max[n]);
-    end
-    refresh_value = (refresh_raise > refresh_max) ? refresh_raise : refresh_max;
-    refresh_value = refresh_value | {DEPTH_W{!rst_n}};
-  end
-
+  // Each gate opens on the registered decode alone. The value compare stays
+  // on the data side, where a raise at or below the stored value writes the
+  // stored value back. A raise and a refresh in the same cycle keep the
+  // larger value, and the refresh value already holds every earlier update.
   for (genvar s = 0; s < SUPER_TILES; s++) begin : g_entry
     logic               entry_clk;
-    logic               raise_hit;
     logic [DEPTH_W-1:0] raise_value;
-    logic               refresh_hit;
+    logic [DEPTH_W-1:0] base;
     logic [DEPTH_W-1:0] stored;
 
-    always_comb begin
-      raise_hit   = 1'b0;
-      raise_value = '0;
-      for (int n = 0; n < UPD_LINKS; n++) begin
-        logic match;
-
-        match       = candidate_valid[n] & (candidate_tile[n] == TILE_W'(s));
-        raise_hit   = raise_hit | match;
-        raise_value = raise_value | ({DEPTH_W{match}} & candidate_max[n]);
-      end
-      refresh_hit = (refresh_write & (refresh_tile == TILE_W'(s))) | !rst_n;
-    end
+    assign raise_value = candidate_max[entry_link[s]];
+    assign base        = entry_refresh[s] ? refresh_level : stored;
 
     hzc_clock_gate u_gate (
       .clk       (clk_core),
-      .enable    ((raise_hit & (raise_value > stored)) | refresh_hit),
+      .enable    (entry_raise[s] | entry_refresh[s]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= refresh_hit ? refresh_value : raise_value;
+      stored <= (entry_raise[s] && raise_value > base) ? raise_value : base;
     end
 
     assign maxima[s] = stored;

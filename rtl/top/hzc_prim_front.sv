@@ -30,11 +30,12 @@ module hzc_prim_front
   logic              capture_valid;
   logic [PRIM_W-1:0] capture_data;
 
-  // Only prim_valid reaches the gate enable, to keep the input path short.
-  // Data offered while prim_ready is low is captured but never marked valid.
+  // The gate opens on the registered prim_ready, because prim_valid arrives
+  // too late in the cycle for the enable setup of the ICG. The register then
+  // loads in every ready cycle, and capture_valid marks the real transfers.
   hzc_clock_gate u_capture_gate (
     .clk       (clk_core),
-    .enable    (prim_valid),
+    .enable    (prim_ready),
     .scan_en   (scan_en),
     .gated_clk (capture_clk)
   );

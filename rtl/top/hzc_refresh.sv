@@ -18,7 +18,7 @@ module hzc_refresh
   input  logic                           query_sent,
   output logic                           fold_enable,
   input  logic [DEPTH_W-1:0]             fold_max,
-  output logic                           refresh_write,
+  output logic                           refresh_due,
   output logic [DEPTH_W-1:0]             refresh_max,
   output logic                           refresh_event
 );
@@ -137,6 +137,7 @@ module hzc_refresh
   // ==========================================================================
 
   logic               combining;
+  logic               refresh_write;
   logic [DEPTH_W-1:0] folded;
   logic [DEPTH_W-1:0] view_max0;
   logic [DEPTH_W-1:0] view_max1;
@@ -194,6 +195,9 @@ module hzc_refresh
       end
     end
   end
+
+  // the table decodes its entry one cycle ahead of the write
+  assign refresh_due = combining;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin

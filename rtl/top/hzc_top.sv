@@ -138,6 +138,7 @@ module hzc_top
   logic [UPD_LINKS-1:0][UPD_W-1:0]     link_data;
   logic [UPD_LINKS-1:0]                link_credit;
   logic [UPD_LINKS-1:0]                head_valid;
+  logic [UPD_LINKS-1:0]                head_occupied;
   logic [UPD_LINKS-1:0][UPD_W-1:0]     head_data;
   logic [UPD_LINKS-1:0]                head_pop;
   logic [UPD_LINKS-1:0]                update_event;
@@ -152,7 +153,7 @@ module hzc_top
   logic [TILE_W-1:0]                   refresh_tile;
   logic                                fold_enable;
   logic [DEPTH_W-1:0]                  fold_max;
-  logic                                refresh_write;
+  logic                                refresh_due;
   logic [DEPTH_W-1:0]                  refresh_max;
   logic                                refresh_event;
 
@@ -195,7 +196,7 @@ module hzc_top
     .fold_enable   (fold_enable),
     .refresh_tile  (refresh_tile),
     .fold_max      (fold_max),
-    .refresh_write (refresh_write),
+    .refresh_due   (refresh_due),
     .refresh_max   (refresh_max),
     .maxima        (maxima)
   );
@@ -214,7 +215,7 @@ module hzc_top
     .query_sent     (query_sent),
     .fold_enable    (fold_enable),
     .fold_max       (fold_max),
-    .refresh_write  (refresh_write),
+    .refresh_due    (refresh_due),
     .refresh_max    (refresh_max),
     .refresh_event  (refresh_event)
   );
@@ -286,6 +287,7 @@ module hzc_top
       .upd_data   (link_data[n]),
       .upd_credit (link_credit[n]),
       .head_valid (head_valid[n]),
+      .occupied   (head_occupied[n]),
       .head_data  (head_data[n]),
       .head_pop   (head_pop[n])
     );
@@ -296,6 +298,7 @@ module hzc_top
     .rst_n            (rst_zone_n[1]),
     .scan_en          (scan_en),
     .head_valid       (head_valid),
+    .head_occupied    (head_occupied),
     .head_data        (head_data),
     .head_pop         (head_pop),
     .update_event     (update_event),

@@ -10,6 +10,7 @@ module hzc_update_router
   input  logic                                rst_n,
   input  logic                                scan_en,
   input  logic [UPD_LINKS-1:0]                head_valid,
+  input  logic [UPD_LINKS-1:0]                head_occupied,
   input  logic [UPD_LINKS-1:0][UPD_W-1:0]     head_data,
   output logic [UPD_LINKS-1:0]                head_pop,
   output logic [UPD_LINKS-1:0]                update_event,
@@ -168,13 +169,17 @@ module hzc_update_router
     end
   end
 
+  // A stream's gate opens while either link of its view may hold a head or
+  // a query waits, because the pick itself settles too late for the enable.
+  // In the other open cycles the register loads an unsent head, and
+  // upd_valid stays low.
   for (genvar j = 0; j < PARTS; j++) begin : g_output
     logic         output_clk;
     part_update_t stored;
 
     hzc_clock_gate u_gate (
       .clk       (clk_core),
-      .enable    (sent[j]),
+      .enable    (head_occupied[2*(j/4)] | head_occupied[2*(j/4)+1] | query_pending),
       .scan_en   (scan_en),
       .gated_clk (output_clk)
     );
@@ -197,7 +202,7 @@ module hzc_update_router
 
   hzc_clock_gate u_raise_gate (
     .clk       (clk_core),
-    .enable    (|head_pop),
+    .enable    (|head_occupied),
     .scan_en   (scan_en),
     .gated_clk (raise_clk)
   );
