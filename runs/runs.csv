@@ -19,3 +19,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 018,hzc_top,clock tree,-663.9,-22040.1,11.7,,,,counter flops moved to the spine centre, logic left behind; no scan failures; tree stopped in repair at -657.7
 019,hzc_top,clock tree,-102.8,-180761.4,,,,,run 016 placement flow without the counter move; tree against post-tree partition views; repair still running at -102.8 when the runs ended
 020,hzc_part,detailed route,7.8,0.0,2.3,0,11744,,macros on the M4 track grid: no DRT-0419; 11744 violations after iteration 0 against 53533 in run 017; still routing when the runs ended
+022,hzc_top,clock tree,-614.7,-19130.7,-202.3,,,,run 019 placement; tree without repair: gate enables fail (clocked 140 to 250 ps early, ICG setup 80 ps); gate sizing and -balance_levels changed nothing; flop arrivals 938 to 1249 ps
