@@ -200,12 +200,13 @@ PHYS_IR_VCD_SCOPE_hzc_top  ?=
 
 # PSM source files (bump sites); empty feeds each level at its supply pins
 PHYS_IR_VSRC_hzc_part ?=
-PHYS_IR_VSRC_hzc_top  ?=
+PHYS_IR_VSRC_hzc_top  ?= $(PHYS_PROJECT)/flow/hzc_top/bumps
 
 # $(1) level, $(2) database, $(3) partition result or empty
 define phys_ir_rule
 $$(PHYS_IR_DIR)/$(1).txt: $$(PHYS_STAGE_DIR)/$(1).source $$(PHYS_STAGE_DIR)/$(1).spef $(3) \
-    $$(PHYS_PROJECT)/constraints/$(1)_func.sdc $$(PHYS_SCRIPTS)/ir_drop.tcl
+    $$(PHYS_PROJECT)/constraints/$(1)_func.sdc $$(PHYS_SCRIPTS)/ir_drop.tcl \
+    $$(wildcard $$(PHYS_IR_VSRC_$(1)).*.vsrc)
 	mkdir -p $$(PHYS_IR_DIR)
 	IR_LEVEL=$(1) IR_RESULT=$$(PHYS_IR_DIR)/$(1).part IR_ODB=$(2) IR_SPEF=$$(PHYS_STAGE_DIR)/$(1).spef \
 	IR_LIBS="$$(call PHYS_LEVEL_LIBS_$(1),typical)" IR_TREE_BUILT=$$(PHYS_TREE_BUILT) \

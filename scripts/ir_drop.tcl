@@ -76,16 +76,43 @@ foreach inst [get_cells *] {
 # ----------------------------------------------------------------------------
 # Drop per rail
 # ----------------------------------------------------------------------------
-# Sources are the level's supply pins unless a source file names the bumps
-set sources {}
-if {$::env(IR_VSRC) ne ""} {
-  set sources [list -vsrc $::env(IR_VSRC)]
-}
-
+# Sources are the level's supply pins unless bump files are given. IR_VSRC
+# is then the files' stem, and each rail reads STEM.NET.vsrc, because a PSM
+# source file holds the sites of one net at one voltage.
 set work [file rootname $result]
-set drop_mv [dict create]
+set drop_mv       [dict create]
+set worst_at      [dict create]
+set source_points [dict create]
 foreach net {VDD VSS} {
-  set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}]
+  set rail_volts [expr {$net eq "VDD" ? $supply : 0.0}]
+  set sources    {}
+  if {$::env(IR_VSRC) ne ""} {
+    set vsrc $::env(IR_VSRC).$net.vsrc
+    if {![file readable $vsrc]} {
+      error "no bump file $vsrc"
+    }
+    set sources [list -vsrc $vsrc]
+
+    # PSM takes the rail's voltage from the file, so a wrong value there
+    # would shift every node without notice.
+    set vsrc_file [open $vsrc]
+    set points 0
+    while {[gets $vsrc_file line] >= 0} {
+      if {[string trim $line] eq ""} continue
+      set volts [string trim [lindex [split $line ,] 3]]
+      if {![string is double -strict $volts] || abs($volts - $rail_volts) > 1e-6} {
+        error "$vsrc: source at $volts V, $net is at $rail_volts V"
+      }
+      incr points
+    }
+    close $vsrc_file
+    if {$points == 0} {
+      error "no sources in $vsrc"
+    }
+    dict set source_points $net $points
+  }
+
+  set_pdnsim_net_voltage -net $net -voltage $rail_volts
   analyze_power_grid -net $net {*}$sources \
     -voltage_file $work.$net.csv -error_file $work.$net.errors
 
@@ -93,10 +120,12 @@ foreach net {VDD VSS} {
   set voltages [open $work.$net.csv]
   gets $voltages
   while {[gets $voltages line] >= 0} {
-    set volts [lindex [split $line ,] end]
-    set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
+    set fields [split $line ,]
+    set volts  [lindex $fields end]
+    set drop   [expr {$net eq "VDD" ? $supply - $volts : $volts}]
     if {$worst eq "" || $drop > $worst} {
       set worst $drop
+      dict set worst_at $net [format "%s at (%.2f, %.2f) um" [lindex $fields 0] [lindex $fields 3] [lindex $fields 4]]
     }
   }
   close $voltages
@@ -116,10 +145,17 @@ puts $out [format "cell_mw       %.3f" $cell_mw]
 puts $out [format "macro_mw      %.3f" $macro_total]
 puts $out [format "macros        %d (library figure %.3f mW replaced)" $macro_count $macro_library]
 puts $out [format "total_mw      %.3f" [expr {$cell_mw + $macro_total}]]
-puts $out [format "sources       %s" [expr {$::env(IR_VSRC) eq "" ? "supply pins" : [file tail $::env(IR_VSRC)]}]]
+if {$::env(IR_VSRC) eq ""} {
+  puts $out "sources       supply pins"
+} else {
+  puts $out [format "sources       %s (VDD %d points, VSS %d points)" [file tail $::env(IR_VSRC)] \
+    [dict get $source_points VDD] [dict get $source_points VSS]]
+}
 puts $out [format "supply_v      %.3f" $supply]
 puts $out [format "VDD_drop_mv   %.3f" [dict get $drop_mv VDD]]
 puts $out [format "VSS_drop_mv   %.3f" [dict get $drop_mv VSS]]
+puts $out [format "VDD_worst     %s" [dict get $worst_at VDD]]
+puts $out [format "VSS_worst     %s" [dict get $worst_at VSS]]
 close $out
 puts [read [open $result]]
 exit 0

@@ -52,6 +52,7 @@ def main():
                      f"limit {limit_mv:.2f} mV ({args.limit_pct:g}% of {supply_mv:.0f} mV)  {verdict}")
     for level in levels:
         lines.append(f"activity {level['level']}: {level.get('activity', 'not recorded')}")
+        lines.append(f"sources {level['level']}: {level.get('sources', 'not recorded')}")
 
     summary = "\n".join(lines) + "\n"
     sys.stdout.write(summary)
