@@ -78,6 +78,7 @@
       "+test=visibility",
       "+test=refresh",
       "+test=review_r1",
+      "+test=raise_links",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_reg",

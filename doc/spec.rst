@@ -676,7 +676,7 @@ The eight partitions are identical, so top segments of equal length keep the
 16 core chains within one flop of each other. A core chain holds one sixteenth
 of the top's core flops and half of one partition's flops. The partition
 has 4,129 scan flops after placement (run 005), so its two chains hold about
-2,065 flops each. Synthesis of the top gives 10,975 flops, the regclk flops
+2,065 flops each. Synthesis of the top gives 11,212 flops (run 024), the regclk flops
 of chain 16 included. The stitched chain lengths are to be measured.
 Shift runs both clocks at 10 ns.
 
@@ -772,7 +772,7 @@ wide and hold repeaters only. The update links reach the spine through the
 south ends of the three channels of the south row, and the register port
 through the north end of the centre channel.
 
-The top has 46,885 cells after synthesis, with 10,975 flops, against the
+The top has 51,415 cells after synthesis (run 024), with 11,212 flops, against the
 hand-off sheet's estimate of 15,000. The difference is storage at the
 depths that the interfaces fix: the response skids, the link queues, the
 output buffer, the super-tile maxima and the tag FIFO.

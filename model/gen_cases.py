@@ -536,6 +536,87 @@ def top_review_r1():
     return case
 
 
+# Single-link raises, one super-tile for each tile-index bit and some with
+# bit 3 set
+RAISE_TILES = [0, 1, 2, 4, 8, 16, 32, 63, 9, 24, 40, 27]
+
+# Link pairs (high, low) raised in one cycle. A low raise on the second link
+# to a neighbour entry must not take the high link's entry.
+RAISE_PAIRS = [((0, 2), (1, 3)), ((1, 2), (0, 3)), ((0, 1), (2, 3)), ((2, 1), (0, 3))]
+
+
+def top_raise_links():
+    case = TopCase("raise_links", 17)
+    low = 0x2000
+    probes = []
+
+    def whole(s, zmin):
+        left, top = 256 * (s % 8), 256 * (s // 8)
+        return box(left, left + 255, top, top + 255, zmin, zmin + 0x100)
+
+    def send_probes():
+        for s, far in probes:
+            case.primitive(whole(s, far), whole(s, far), far, must_pass=True)
+        probes.clear()
+
+    def lower(tiles):
+        for s in tiles:
+            for cy in range(4):
+                for cx in range(4):
+                    for v in range(2):
+                        case.clear(v, *coarse_in_super_tile(s, cx, cy), low, 0x1000)
+        # Clears land over many cycles and can mark a super-tile stale twice,
+        # so the idle allows two refreshes for each one.
+        case.fence(64 * len(tiles) + 300)
+
+    # Probes of the previous raises share an interval with the next raises,
+    # unless those touch the same super-tiles and could hide a missed raise.
+    def raise_round(raises, index):
+        if {s for _, s, _ in raises} & {s for s, _ in probes}:
+            send_probes()
+            case.fence(0)
+        send_probes()
+        for link, s, maximum in raises:
+            column, row = coarse_in_super_tile(s, link, index % 4)
+            case.update(link >> 1, OP_FINE, column, row, index % 16, maximum, 0x1000, link)
+            probes.append((s, maximum - 0x10))
+        case.fence(0)
+
+    case.register_write(ADDRESS_CONTROL, 1)
+    case.clear_all(lambda v, column, row: (low, 0x1000))
+    case.fence(SETTLE_ALL_CYCLES)
+
+    # one link at a time
+    for link in range(4):
+        if link:
+            send_probes()
+            case.fence(0)
+            lower(RAISE_TILES)
+        for i, s in enumerate(RAISE_TILES):
+            raise_round([(link, s, 0x6000 + 0x100 * i)], i)
+
+    # four links in one cycle, every entry against its neighbour in each bit
+    # Every round raises above all earlier values, so no far bound is reached
+    # by an older maximum and no lowering is needed between rounds.
+    level = 0x7000
+    index = 0
+    for bit in range(6):
+        clear_entries = [s for s in range(SUPER_TILES) if not s >> bit & 1]
+        for j, entry in enumerate(clear_entries):
+            other = clear_entries[(j + 16) % 32] | 1 << bit
+            (high_a, low_a), (high_b, low_b) = RAISE_PAIRS[j % 4]
+            raise_round([(low_a, entry | 1 << bit, level),
+                         (low_b, other ^ 1 << bit, level + 0x10),
+                         (high_a, entry, level + 0x40),
+                         (high_b, other, level + 0x50)], index)
+            level += 0x60
+            index += 1
+
+    send_probes()
+    case.fence(0)
+    return case
+
+
 # ============================================================================
 # Partition case builder
 # ============================================================================
@@ -848,6 +929,7 @@ CASES = {
     "top_visibility":  top_visibility,
     "top_refresh":     top_refresh,
     "top_review_r1":   top_review_r1,
+    "top_raise_links": top_raise_links,
     "part_merge":      part_merge,
     "part_linebuffer": part_linebuffer,
     "part_random":     part_random,

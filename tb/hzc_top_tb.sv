@@ -1948,6 +1948,7 @@ module hzc_top_tb;
         "visibility":     test_visibility();
         "refresh":        order(CASE, .where("refresh"));
         "review_r1":      order(CASE, .where("review_r1"));
+        "raise_links":    order(CASE, .where("raise_links"));
         "registers":      test_registers();
         "reset_core":     test_reset_core();
         "reset_reg":      test_reset_reg();
