@@ -106,6 +106,9 @@ export SETUP_SLACK_MARGIN     = 5
 # ----------------------------------------------------------------------------
 # Routing and finishing
 # ----------------------------------------------------------------------------
+# Long nets go to the low-resistance layers. In the partition, 100 um nets
+# routed on M2 and M3 took the routed slack from +7.8 to -176.6 ps (run 021).
+export ENABLE_RESISTANCE_AWARE      = 1
 export PRE_GLOBAL_ROUTE_TCL         = $(TOP_FLOW)/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

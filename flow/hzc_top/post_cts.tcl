@@ -16,7 +16,10 @@ foreach index {0 1 2 3 4 5 6 7} {
   puts [format "u_part%d/clk_core arrival at SS: %.1f ps" $index [sta::time_sta_ui [$path arrival]]]
 }
 
-repair_timing_helper
+# Hold is left alone until the tree's skew is fixed. The flop arrivals
+# spread over about 300 ps, and hold repair stopped at its buffer limit
+# (RSZ-0060) after 14,549 buffers with -24.8 ns of hold slack left (run 024).
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 
