@@ -792,10 +792,12 @@ part_tests_per_kcycle_updates with updates.
 ----------
 
 rst_n is held low for at least 7 cycles, which the top guarantees. The
-partition registers rst_n at the pin, so its logic resets one edge after
-rst_n is first sampled low. From that edge, the second at which rst_n is low,
-the credit and valid outputs are low and all operations inside the partition
-are discarded. The depth store is then
+credit and valid output flops (req_credit, upd_credit, rsp_valid,
+pmx_reply_valid and pmx_lower_valid) clear at the first edge at which rst_n
+is sampled low, whatever their power-up state, so they are low as sampled at
+the second edge and stay low for the rest of the reset. The rest of the
+partition registers rst_n at the pin and resets one edge later, at which all
+operations inside the partition are discarded. The depth store is then
 undefined until cleared, the line buffer is empty, and the partition grants
 its initial credits after rst_n rises.
 

@@ -557,7 +557,9 @@ and acknowledge ports clear at the first edge k of the synchronized reset.
 The partitions' rst_n pins follow from a pipelined copy PART_RESET_STAGES = 2
 cycles later, one copy per partition. Each partition registers rst_n once
 more before it fans out to its control flops, because the pin arrives late in
-the cycle from the spine. The top's own zones take one extra stage to match,
+the cycle from the spine. Its five credit and valid output flops also clear on
+the pin itself, so that they are low at the second low edge from any power-up
+state. The top's own zones take one extra stage to match,
 so the rest of the top and all partitions reset at edge k + 3, in the same
 cycle as each other. No port completes a transfer while the logic behind it
 is in reset, and no asynchronous edge reaches a neighbour's synchronous
@@ -994,8 +996,8 @@ The external delay covers the 450 ps wire and about 80 ps of flop clock to
 output and setup on the top's side. It leaves 170 ps on inputs and 120 ps on
 outputs for the skew between the top's tree and the partition's. The
 partition constraints set these budgets in both modes, with a BUFx2 driver
-and a 5 fF load on every port. rst_n has the common input budget because the
-partition registers it before use. req_part_index is a constant and is
+and a 5 fF load on every port. rst_n has the common input budget. It reaches
+the pin register and, through one AND gate, the five output flops. req_part_index is a constant and is
 bounded by one period.
 
 13 Late changes designed in

@@ -8,6 +8,7 @@ module hzc_credit_return #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       port_rst_n,
   input  logic [1:0] freed,
   output logic       credit
 );
@@ -21,10 +22,16 @@ module hzc_credit_return #(
   // pulses through the same path as returned ones.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owed   <= COUNT_W'(DEPTH);
+      owed <= COUNT_W'(DEPTH);
+    end else begin
+      owed <= total - COUNT_W'(total != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
       credit <= 1'b0;
     end else begin
-      owed   <= total - COUNT_W'(total != '0);
       credit <= total != '0;
     end
   end

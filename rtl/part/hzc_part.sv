@@ -88,14 +88,22 @@ module hzc_part
   logic                                   coarse_push;
   coarse_op_t                             coarse_op;
 
-  // ---------------------------------------------------------------- reset register
+  // ---------------------------------------------------------------- reset registers
   // rst_n comes late in the cycle from the top's spine, so it is registered
   // before it fans out to every control flop.
   logic reset_n;
+  logic port_reset_n;
 
   always_ff @(posedge clk_core) begin
     reset_n <= rst_n;
   end
+
+  // The valid and credit output flops also clear on the pin's rst_n, so they
+  // are low from the first edge at which rst_n is low, whatever their
+  // power-up state. They hold clear until reset_n rises as well, because the
+  // credit counters still carry their reset load at the first edge with
+  // rst_n high and would send one credit too many.
+  assign port_reset_n = rst_n && reset_n;
 
   // ---------------------------------------------------------------- input registers
   always_ff @(posedge clk_core) begin
@@ -324,6 +332,7 @@ module hzc_part
   hzc_response u_response (
     .clk                (clk_core),
     .rst_n              (reset_n),
+    .port_rst_n         (port_reset_n),
     .scan_en            (scan_en),
     .credit             (response_credit),
     .head_valid         (head_valid),
@@ -346,25 +355,27 @@ module hzc_part
     .DEPTH   (REQ_DEPTH),
     .COUNT_W (5)
   ) u_request_credits (
-    .clk    (clk_core),
-    .rst_n  (reset_n),
-    .freed  ({1'b0, respond}),
-    .credit (req_credit)
+    .clk        (clk_core),
+    .rst_n      (reset_n),
+    .port_rst_n (port_reset_n),
+    .freed      ({1'b0, respond}),
+    .credit     (req_credit)
   );
 
   hzc_credit_return #(
     .DEPTH   (UPD_DEPTH),
     .COUNT_W (3)
   ) u_update_credits (
-    .clk    (clk_core),
-    .rst_n  (reset_n),
-    .freed  (update_freed),
-    .credit (upd_credit)
+    .clk        (clk_core),
+    .rst_n      (reset_n),
+    .port_rst_n (port_reset_n),
+    .freed      (update_freed),
+    .credit     (upd_credit)
   );
 
   // ---------------------------------------------------------------- report registers
   always_ff @(posedge clk_core) begin
-    if (!reset_n) begin
+    if (!port_reset_n) begin
       pmx_lower_valid <= 1'b0;
       pmx_reply_valid <= 1'b0;
     end else begin

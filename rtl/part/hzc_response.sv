@@ -8,6 +8,7 @@ module hzc_response
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  port_rst_n,
   input  logic                                  scan_en,
   input  logic                                  credit,
 
@@ -50,15 +51,21 @@ module hzc_response
   // ---------------------------------------------------------------- credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits   <= '0;
+      credits <= '0;
+    end else begin
+      credits <= credits + 3'(credit) - 3'(respond);
+    end
+  end
+
+  // ---------------------------------------------------------------- output registers
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
       rsp_valid <= 1'b0;
     end else begin
-      credits   <= credits + 3'(credit) - 3'(respond);
       rsp_valid <= respond;
     end
   end
 
-  // ---------------------------------------------------------------- output register
   assign assembled = head_idle ? '0 : {coarse_part_accept, bank_part_mask};
 
   hzc_gated_register #(
