@@ -213,6 +213,10 @@ Chain 0 of the partition covers its west half and chain 1 its east half.
 The block has one supply pair (VDD, VSS). The top carries power on M8 and M9,
 fed from bump sites over the block, and each partition has its supply pins on
 M6. The static IR drop of 3% per rail is shared as 1% inside the partitions
-and 2% in the top (Chertan-HZC specification, section 14). The bump sites
-used for the IR check are to be decided with chip integration. The block's
-power at the workload is to be measured.
+and 2% in the top (Chertan-HZC specification, section 14). The M8 and M9
+straps are 1.6 um wide at 6.25 um a net. The IR check and the sign-off
+configuration assume bumps at 50 um per rail, with the VSS array offset by
+half a pitch from the VDD array, each bump a 16 um pad over the crossings of
+its own net's straps. The chip's bump map is to be agreed with chip
+integration, and the sites are regenerated from the grid by the flow's bump
+script. The block's power at the workload is to be measured.

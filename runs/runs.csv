@@ -23,3 +23,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 023,hzc_top,power grid,,,,,,,IR on run 019 placement: spine outer rails unfed (halo 2.16 um); halo 1.08 um and M8/M9 at 6.25 um: top 1.58%/1.62%, with partition 2.34%/2.14% VDD/VSS
 021,hzc_part,gds,-176.6,-3004.5,-10.5,0,0,4222,run 020 database routed: 0 violations after 8 iterations (1 h 54 min); sign-off FAIL on slack (long nets on M2/M3), electrical (slew, scan_out port buffers) and gatesim (outputs in reset with flops at one)
 024,hzc_top,clock tree,-225.6,-410.9,-179.4,,,,RTL with flop-driven gate enables: placed -288.4 ps on one counter carry, 3 endpoints; hold repair stopped by RSZ-0060 after 14549 buffers (flop arrivals spread about 300 ps)
+026,hzc_part,global route,5.1,,0.2,0,,,run 021 netlist: resistance-aware global routing and repair on its parasitics; no overflow, no DPL-0036; scan_out port buffers; not routed

@@ -55,11 +55,23 @@ proc snake {flops band_height direction} {
   return $order
 }
 
-# Moves a port off its old driver (a tie or buffer from the RTL's constant) onto net.
+# Moves a port off its old driver (a tie or buffer from the RTL's constant)
+# onto a buffer of its own fed from net, because the chain's last flop also
+# drives logic.
 proc drive_port {bterm net} {
+  set block   [ord::get_db_block]
   set old_net [$bterm getNet]
   $bterm disconnect
-  $bterm connect $net
+  regsub -all {[^A-Za-z0-9]+} [$bterm getName] _ stem
+  set stem     [string trimright $stem _]
+  set buffer   [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${stem}_buffer]
+  set port_net [odb::dbNet_create $block ${stem}_port]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
+  set pin [$bterm getBBox]
+  $buffer setLocation [$pin xMin] [expr {[$pin yMax] + [ord::microns_to_dbu 1.0]}]
+  $buffer setPlacementStatus PLACED
   while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
     set driver ""
     set loads 0

@@ -88,10 +88,13 @@ export SETUP_SLACK_MARGIN     = 5
 # ----------------------------------------------------------------------------
 # Routing and finishing
 # ----------------------------------------------------------------------------
-# Repair after global routing placed long-wire buffers on routes that cross
-# the west banks, over the macros, where legalization found no site for them
-# (DPL-0036, runs 015 and 017). Timing is repaired after the tree instead.
-export SKIP_INCREMENTAL_REPAIR      = 1
+# Global routing assigns layers by resistance, and timing is repaired on its
+# parasitics. Without either, nets of about 125 um stayed on M2 and M3 and
+# the routed slack fell from +7.8 to -176.6 ps (run 021). The legalizer's
+# wider reach takes the long-wire buffers that repair puts over the banks,
+# which stopped runs 015 and 017 (DPL-0036).
+export ENABLE_RESISTANCE_AWARE      = 1
+export PRE_GLOBAL_ROUTE_TCL         = $(COMMON_FLOW)/legalizer_reach.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS          = 1

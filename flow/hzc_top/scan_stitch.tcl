@@ -138,13 +138,24 @@ proc place_port_buffer {net name} {
   }
 }
 
-# Moves a port onto net and removes the cells that drove it before (its tie
-# and port buffer) once they drive nothing else.
+# Moves a port onto a buffer of its own fed from net, because the chain's
+# last flop also drives logic, and removes the cells that drove the port
+# before (its tie and port buffer) once they drive nothing else.
 proc drive_port {name net} {
-  set bterm   [[ord::get_db_block] findBTerm $name]
+  set block   [ord::get_db_block]
+  set bterm   [$block findBTerm $name]
   set old_net [$bterm getNet]
   $bterm disconnect
-  $bterm connect $net
+  regsub -all {[^A-Za-z0-9]+} $name _ stem
+  set stem     [string trimright $stem _]
+  set buffer   [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${stem}_buffer]
+  set port_net [odb::dbNet_create $block ${stem}_port]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
+  set pin [$bterm getBBox]
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
   while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
     set driver ""
     set loads 0
