@@ -1045,7 +1045,15 @@ is 33 ps for the worst field and 161 ps for the best, and the AO21 gate takes
 about 40 ps of it. The ECO path is therefore still short on some fields at
 placement and will need timing repair in the ECO step. The clock tree will
 later clock the SRAMs about 50 ps early, which helps the bank-read path but
-is not counted here. The routed slack on both paths is to be measured. The
+is not counted here.
+
+On the routed partition of run 021 the project's ECO 1 reserve check
+(make eco1-reserve) gives +54.8 ps on the bank-read path and +242.5 ps on
+the forwarding loop through the compare, and -158.4 ps on the ECO path of
+field 2, where the compare arrives at 1011 ps against a write-select
+required time of 976 ps and the gate into the select's 12.7 fF takes
+123 ps. The reserve is therefore not met, and the merge unit has to be
+changed before the RTL is frozen. The
 placement density around the merge unit is kept low enough to add 150 cells
 (about 21 um2 plus repair buffers), and the local density is to be measured.
 

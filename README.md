@@ -10,13 +10,15 @@ walker, the update router, the result collector and the register file. The
 partition, hzc_part, holds a quarter of one eye's depth store in four 64x256
 banks and one 128x64 coarse store, and is placed eight times.
 
-![Placed top floorplan, run 011](runs/hzc_top_place.png)
+![Routed partition, run 021](runs/hzc_part_final.png)
 
-The design is **not signed off**. The RTL, both benches, the models, the
-constraints, the flow of both levels through the clock tree, the project's
-own sign-off scripts and `make signoff` and `make views` exist. Detailed
-routing of the partition did not converge in run 017, so no routed
-database, GDS or full sign-off run exists, and the RTL is not frozen.
+The design is **not signed off**. The partition (picture above) is routed
+to GDS with no routing violation and has had one whole sign-off run
+(run 021), which fails on slack, electrical checks and gate-level reset
+behaviour. The top is placed, its tree is built against the routed
+partition's views and it is globally routed (run 025), but it is not
+detail-routed: its spine is at the limit of its horizontal tracks and its
+tree's flop arrivals spread over 291 ps. The RTL is not frozen.
 
 ## Targets and measured results
 
@@ -34,18 +36,24 @@ typical-only views and are estimates.
 | Steps per 1000 cycles, all update links busy | reported | 259.7 | top bench, workload |
 | Partition tests per 1000 cycles, no updates | at least 990 | 998 | partition bench, throughput |
 | Coverage, lines and branches | at least 90% | 100% and 100% (partition), 100% and 100% (top, scan reset arm excluded) | signoff coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 and 18 of 20 (partition), 30 and 19 of 20 (top) | signoff mutants |
-| Partition setup and hold at SS and FF after its clock tree | beyond 5 ps and 6 ps repair margins | +8.0 ps and +0.2 ps beyond the margins, placement parasitics | run 017 |
-| SRAM clock ahead of the flops' mean | about 50 ps | 67 to 78 ps (banks), 98 ps (coarse store) | run 017 |
-| Top setup at SS after placement | worst slack at least -47 ps | -78.2 ps (run 016); -663.9 ps with the counter move of run 018 | runs 016, 018 |
-| Setup and hold, SS and FF, routed | no violation | not measured | |
-| Partition utilization at floorplan | 46% | 46% | run 008 |
-| Partition outline | 1.5:1 | 121.8 x 182.8 um core | run 008 |
-| Top outline | about 1.4:1, channels at most 12 um | 579.5 x 412.3 um die, 10 um channels | run 007 |
-| SLVT share | at most 32% of cells | 10.5% (partition), 9.3% (top), placed | own check, placed databases |
-| ECO 1 reserve | at least 150 ps at SS | +177.3 ps bank-read path, +360.2 ps forwarding loop; 33 ps on the worst field's write select with ECO 1's gate | placement of the merge unit, specification 13.1 |
-| Static IR drop, partition plus top | at most 3% | 12.2% VDD, 17.1% VSS on placed databases, default activity, top fed at every M9 strap | own check, placed databases |
-| Port budgets 610, 420, 375 ps and 5 ns | met at sign-off | constrained; not timed on a routed layout | |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 and 19 of 20 (partition), 30 and 18 of 20 (top) | signoff mutants |
+| Partition setup at SS, routed | no violation | -176.6 ps, 100 endpoints | sign-off run, run 021 |
+| Partition hold at SS and FF, routed | no violation | -3.1 ps (SS), -10.5 ps (FF), shift paths in the merge unit | sign-off run, run 021 |
+| Partition slew at SS | within the library limit | 126 pins over 320 ps, worst 690 ps | sign-off run, run 021 |
+| Partition DRC, LVS, IR (own level) | clean, within 1% | pass, pass, pass | sign-off run, run 021 |
+| Partition setup after global routing, repaired | no violation | +5.1 ps beyond the 5 ps margin, not yet routed | run 026 |
+| SRAM clock ahead of the flops' mean | about 50 ps | 55 to 66 ps (banks), 86 ps (coarse store) | run 020 |
+| Top setup at SS after placement | worst slack at least -47 ps | -288.4 ps, three endpoints on one counter's carry | run 024 |
+| Top setup at SS after its tree | no violation | -225.6 ps, nine endpoints | run 025 |
+| Top hold, tree stage | no violation | not repaired; flop arrivals spread 899.8 to 1190.9 ps | runs 024, 025 |
+| Top setup and hold, SS and FF, routed | no violation | not measured, top not detail-routed | |
+| Partition utilization at floorplan | 46% | 47.5% | floorplan check, run 026 |
+| Partition outline | 1.5:1 | 123.984 x 184.950 um die | floorplan check |
+| Top outline | about 1.4:1, channels at most 12 um | 579.5 x 412.3 um die, 10.4 um channels | run 025 |
+| SLVT share | at most 32% of cells | 11.8% (partition, routed), 9.3% (top, placed) | own check |
+| ECO 1 reserve | at least 150 ps at SS | -158.4 ps on the worst field's write select with the ECO gate; bank read +54.8 ps and loop +242.5 ps through the compare | make eco1-reserve, run 021 |
+| Static IR drop, partition plus top | at most 3% | 2.34% VDD, 2.14% VSS (top 1.58% and 1.62%, partition 0.76% and 0.52%), placed, default activity, 50 um bump array | own check, run 023 |
+| Port budgets 610, 420, 375 ps and 5 ns | met at sign-off | partition outputs +96.7 ps, port-register skew 30.5 ps (at most 46.9); top not timed routed | sign-off run, run 021 |
 
 ## Tools
 
@@ -69,8 +77,9 @@ level and then the project's own checks, each of which fails on a miss: a
 scan shift simulation through every chain (`scan-shift`), a four-state reset
 simulation (`xprop`), flat timing across the hierarchy (`flat-timing`), the
 SLVT share (`slvt-share`), a clock skew and insertion report
-(`clock-report`), the IR drop of partition plus top (`ir-sum`) and the
-floorplan checks. `make views` writes GDS, LEF, Liberty, netlist, SPEF and
+(`clock-report`), the IR drop of partition plus top against a 50 um bump
+array (`ir-sum`), the partition's timing reserve for ECO 1 (`eco1-reserve`)
+and the floorplan checks. `make views` writes GDS, LEF, Liberty, netlist, SPEF and
 SDC of both levels to build/views. Other targets: `make cases` regenerates
 the bench cases, `make model` runs the Murphi models, and `part-STAGE` and
 `top-STAGE` take each level through one stage (`synth`, `place`, `cts`,
@@ -94,23 +103,35 @@ the bench cases, `make model` runs the Murphi models, and `part-STAGE` and
 
 ## Open items
 
-- Detailed routing of the partition did not converge in run 017 (42,714
-  violations on M4, V4 and M5 after three iterations): the SRAM pins sat
-  6 nm off the M4 tracks. With the macros on the track grid (run 020) the
-  first routing iteration left 11,744 violations against 53,533, but
-  that run had not finished. Until the partition routes, no GDS, no
-  full sign-off run and no own check on a routed netlist exists for either
-  level, and the top's tree and routing (run 018) rest on partition views
-  written after the partition's tree, not after routing.
-- Top placement: the event counters' segments land far apart (-78.2 ps in
-  run 016). Moving only their named flops made it worse (run 018), because
-  the flat netlist gives their logic no hierarchical names. The counter
-  logic needs to be kept together by hierarchy or by its fan-in cone.
-- ECO 1: the bank-read path and the forwarding loop keep more than 150 ps,
-  but the write select of the worst field keeps only 33 ps once ECO 1's gate
-  is added (specification, section 13.1).
-- Static IR drop of partition plus top is far over 3% on the placed
-  databases, with the worst drop in top cell rows along the partition halos.
+- Partition timing (run 021): routed setup -176.6 ps and slew up to 690 ps
+  on nets of about 125 um that global routing left on M2 and M3, with no
+  repair after global routing. Global routing now assigns layers by
+  resistance and timing is repaired on its parasitics; run 026 reached
+  +5.1 ps with that at global routing, but has not been routed. Hold misses
+  by up to 10.5 ps at FF on shift paths in the merge unit.
+- Partition gate-level reset (run 021): with the flops started at one the
+  credit and valid outputs were still high at the second low edge of rst_n.
+  The RTL now clears them on the pin (passes from ones and random starts in
+  RTL simulation); the gate-level run on a new netlist is still to come.
+  The scan_out ports now get their own buffers (run 026).
+- ECO 1 reserve: -158.4 ps on the routed partition against 150 ps. The
+  compare arrives too close to the write select's required time, and the
+  selects of some fields carry up to 12.7 fF. This needs a change to the
+  merge unit before the RTL freeze.
+- Top clock tree: the top's flops receive the clock between 899.8 and
+  1190.9 ps (run 025). Hold repair ran out of buffers at 14,549 (run 024),
+  so the flow repairs setup only at the top. The late groups are the
+  update link flops at the south pins and the counters.
+- Top routing: global routing needed 30 extra iterations to clear overflow
+  in the 40 um spine and over the partitions, and repair after it stalled
+  (run 025). The spine's height and the cells placed in the channels are to
+  be revisited; the specification sized the spine from about 900 crossing
+  wires, and it also holds 48,300 cells.
+- Top placement: one counter's segments still land apart (-288.4 ps on a
+  carry, run 024).
+- No GDS or sign-off run of the top exists, so flat timing, the scan shift
+  check and the four-state check have not run on routed netlists, and the
+  RTL is not frozen.
 - Synthesis merges the top's per-partition reset copies into one flop, so
   two partitions share one reset driver; the specification's one copy per
   partition is not in the netlist.
@@ -126,6 +147,9 @@ the bench cases, `make model` runs the Murphi models, and `part-STAGE` and
   Verilator. An Icarus run of one earlier top netlist gave two unknown bits
   at the head of chain 15's output where Verilator passes; it is not
   explained.
-- Top cell count is above the plan's 15,000 (storage at the chosen depths).
+- The top bench's runs take 44 s in all, over the 40 s at which the sign-off
+  command notes that gate-level and mutant runs slow down.
+- Top cell count (51,415 after synthesis) is above the plan's 15,000
+  (storage at the chosen depths).
 - Misses stand in signoff/pending with their figures. ECO 1, ECO 2 and the
   release are not started.
