@@ -46,10 +46,12 @@ directed cases of the partition testbench, and all of them pass.
      - high
      - The SRAM clocks join the tree about 50 ps early. The address and
        write-data cycle pays for it and the read cycle gains it.
-     - clock tree run records 012 and 017: SRAM clocks 67 to 98 ps ahead
-       of the flops' mean at SS, 2,089 hold buffers at a 6 ps margin (most
-       on scan inputs), hold met after the tree with placement parasitics;
-       FF hold at the SRAM pins on the routed partition not yet measured
+     - clock tree run records 012, 017 and 020: SRAM clocks 55 to 98 ps
+       ahead of the flops' mean at SS, about 2,000 hold buffers at a 6 ps
+       margin (most on scan inputs); on the routed partition (run 021) the
+       sign-off run misses FF hold by up to 10.5 ps on 54 endpoints, shift
+       paths in the merge unit and inputs of banks 2 and 3 and the coarse
+       store (-8.2 ps worst at an SRAM)
      - partial
    * - R3
      - Updates A (bank 0, word 5), B (bank 0, word 9) and C (bank 0, word 5,
@@ -74,8 +76,10 @@ directed cases of the partition testbench, and all of them pass.
        on both paths after placement of the merge unit that decodes its
        field select early: +177.3 ps bank-read path, +360.2 ps forwarding
        loop, but 33 ps on the worst field's write select with ECO 1's gate
-       (specification, section 13.1); the routed partition is not measured
-     - partial
+       (specification, section 13.1); on the routed partition (run 021,
+       make eco1-reserve) +54.8 ps and +242.5 ps through the compare and
+       -158.4 ps on the worst field's ECO path, so the reserve is not met
+     - open
    * - R5
      - A test needed all five memories in one cycle and updates had
        priority. Updates at one per cycle to banks 0 to 3 keep two banks busy

@@ -38,7 +38,7 @@ typical-only views and are estimates.
 | Coverage, lines and branches | at least 90% | 100% and 100% (partition), 100% and 100% (top, scan reset arm excluded) | signoff coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 and 19 of 20 (partition), 30 and 18 of 20 (top) | signoff mutants |
 | Partition setup at SS, routed | no violation | -176.6 ps, 100 endpoints | sign-off run, run 021 |
-| Partition hold at SS and FF, routed | no violation | -3.1 ps (SS), -10.5 ps (FF), shift paths in the merge unit | sign-off run, run 021 |
+| Partition hold at SS and FF, routed | no violation | -3.1 ps (SS), -10.5 ps (FF), shift paths in the merge unit and SRAM inputs | sign-off run, run 021 |
 | Partition slew at SS | within the library limit | 126 pins over 320 ps, worst 690 ps | sign-off run, run 021 |
 | Partition DRC, LVS, IR (own level) | clean, within 1% | pass, pass, pass | sign-off run, run 021 |
 | Partition setup after global routing, repaired | no violation | +5.1 ps beyond the 5 ps margin, not yet routed | run 026 |
@@ -108,7 +108,8 @@ the bench cases, `make model` runs the Murphi models, and `part-STAGE` and
   repair after global routing. Global routing now assigns layers by
   resistance and timing is repaired on its parasitics; run 026 reached
   +5.1 ps with that at global routing, but has not been routed. Hold misses
-  by up to 10.5 ps at FF on shift paths in the merge unit.
+  by up to 10.5 ps at FF on shift paths in the merge unit and by 8.2 ps at
+  SRAM inputs.
 - Partition gate-level reset (run 021): with the flops started at one the
   credit and valid outputs were still high at the second low edge of rst_n.
   The RTL now clears them on the pin (passes from ones and random starts in
