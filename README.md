@@ -122,12 +122,14 @@ the bench cases, `make model` runs the Murphi models, and `part-STAGE` and
 - Top clock tree: the top's flops receive the clock between 899.8 and
   1190.9 ps (run 025). Hold repair ran out of buffers at 14,549 (run 024),
   so the flow repairs setup only at the top. The late groups are the
-  update link flops at the south pins and the counters.
+  update link flops at the south pins and the counters. Delaying the early
+  leaves made hold worse (run 027).
 - Top routing: global routing needed 30 extra iterations to clear overflow
-  in the 40 um spine and over the partitions, and repair after it stalled
-  (run 025). The spine's height and the cells placed in the channels are to
-  be revisited; the specification sized the spine from about 900 crossing
-  wires, and it also holds 48,300 cells.
+  in the spine and over the partitions, and repair after it stalled
+  (run 025). A 60 um spine did not help (run 027); the worst overflow is on
+  clock nets whose buffers were legalized into the channels halfway up the
+  partitions, so those nets cross a partition where no horizontal layer is
+  free. Buffers are to be kept out of the channels away from the spine.
 - Top placement: one counter's segments still land apart (-288.4 ps on a
   carry, run 024).
 - No GDS or sign-off run of the top exists, so flat timing, the scan shift
