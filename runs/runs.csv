@@ -26,3 +26,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 026,hzc_part,global route,5.1,,0.2,0,,,run 021 netlist: resistance-aware global routing and repair on its parasitics; no overflow, no DPL-0036; scan_out port buffers; not routed
 025,hzc_top,global route,-225.6,-410.9,,0,,,views of the routed partition; setup-only repair; global routing cleared overflow only after 30 extra iterations (42 min); repair after it stalled in incremental rerouting and was stopped
 027,hzc_top,global route,-412.1,,,,,,trials: spine 60 um did not reduce overflow (clock nets from buffers legalized in channels cross partitions); leaf delay balancing made hold worse (-302.6 to -481.7 ns TNS)
+028,hzc_part,clock tree,,,,,,,merge unit trial (split selects, parallel compares): ECO path -141.7 to -14.2 ps at the tree with placement estimates, +2900 cells; not adopted
