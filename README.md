@@ -114,6 +114,8 @@ the bench cases, `make model` runs the Murphi models, and `part-STAGE` and
   credit and valid outputs were still high at the second low edge of rst_n.
   The RTL now clears them on the pin (passes from ones and random starts in
   RTL simulation); the gate-level run on a new netlist is still to come.
+  A placement with it showed hold at the rst_n pin register (-35.5 ps after
+  the tree), to be checked after repair at global routing.
   The scan_out ports now get their own buffers (run 026).
 - ECO 1 reserve: -158.4 ps on the routed partition against 150 ps. The
   compare arrives too close to the write select's required time, and the
