@@ -17,8 +17,10 @@ to GDS with no routing violation and has had one whole sign-off run
 (run 021), which fails on slack, electrical checks and gate-level reset
 behaviour. The top is placed, its tree is built against the routed
 partition's views and it is globally routed (run 025), but it is not
-detail-routed: its spine is at the limit of its horizontal tracks and its
-tree's flop arrivals spread over 291 ps. The RTL is not frozen.
+detail-routed. Its global routing cleared overflow only after 30 extra
+iterations, most of it on clock nets whose buffers sit in the channels
+(run 027), and its tree's flop arrivals spread over 291 ps. The RTL is not
+frozen.
 
 ## Targets and measured results
 
