@@ -328,11 +328,16 @@ with the same forwarding. A clear written in its own cycle would be
 overwritten one cycle later by the pending write of an older fine update to
 the same word.
 
-The merge unit also selects the old field and compares it with the new value.
-A fine update whose new value is below the old field is reported as lowering
-on pmx_lower, and so is each clear. The coarse maximum of the merged word is a
-two-stage tree, and the coarse unit can use it from cycle A + 4. The coarse
-minimum becomes the lesser of the old minimum and the update's minimum.
+The merge unit also compares each field of the old word with the new value.
+Every field is compared with all five possible sources of the word (the four
+bank read words and the merged-word register), and the result for the
+word's own source is selected after the compares. A fine update whose new
+value is below the old field is reported as lowering on pmx_lower, and so is
+each clear. The write of a field is driven by four selects of four bits each,
+so that ECO 1 (section 13.1) can gate them with a small load. The coarse
+maximum of the merged word is a two-stage tree, and the coarse unit can use
+it from cycle A + 4. The coarse minimum becomes the lesser of the old minimum
+and the update's minimum.
 
 4.3 Line buffer and queries
 ---------------------------
@@ -1007,55 +1012,65 @@ bounded by one period.
 ----------
 
 ECO 1 replaces a fine field only when the update's value is below the old
-field. The base merge unit compares the new value with each of the 16 fields
-of the old word in parallel, and the field's one-hot select, decoded one
-cycle earlier, follows the compares. The compare of each field (below[f]) and
-its write select (replace[f]) are kept as nets through synthesis, so ECO 1
-only gates each write select with its own compare. The sketched change is one
-line of hzc_merge.sv. In the netlist it replaces the 16 NAND2 gates that
-drive the write selects with 16 AO21 gates and 17 inverters, so 33 cells are
-added and 16 removed, against the limit of 150. The merge unit's netlist
-patched this way matched the changed RTL in a random simulation of 6,000
-cycles.
+field. In the base merge unit the compare result of each field (below[f]) is
+a kept net, and each field is written through four kept selects of four bits
+each (write_select[4f + q] drives bits 4q to 4q + 3 of field f). Every select
+has its own gate and its own copy of the decoded field register, so that a
+gate added on the select drives four bits only. The register copies carry the
+keep attribute because synthesis merges registers with equal inputs
+otherwise. ECO 1 gates each of the 64 selects with the compare of its field,
+which in the RTL is one line of hzc_merge.sv::
 
-The gate puts the compare in series with the field write, on the forwarding
-loop and on the bank-read path, so the base design keeps at least 150 ps of
-slack at SS through the compare on both paths. Run 008 had +50.3 ps on the
-bank-read path because the 16:1 old-field select and a ripple compare lay
-between the SRAM read data and the compare result. The compare is now a
-carry tree with its nodes kept as nets, because synthesis sees no late
-arrival at the SRAM outputs and otherwise maps it as a ripple chain. The
-lowering report is registered per field and reduced after the register. The
-table below gives the slack after placement (SS, ideal clocks) of run 008 and
-of the placement of 2026-12-25 05:32 UTC.
+   assign write_select[f][q] = select_clear[f] || (select_field[f][q] && below[f]);
 
-==============================================  ==========  ==============
-Figure                                          Run 008     05:32 UTC
-==============================================  ==========  ==============
-Bank-read path through the compare (ps)         +50.3       +177.3
-Forwarding loop through the compare (ps)        +198.2      +360.2
-Worst setup slack of the partition (ps)         +50.3       +69.8
-Standard cells                                  29,097      28,545
-==============================================  ==========  ==============
+In the netlist the select registers have inverting outputs and each select
+is a NAND2 of them. The ECO therefore replaces the 64 NAND2 gates with 64
+OAI21 gates, whose second input is the inverted compare from one new
+inverter per field. It adds 80 cells and removes 64, against the limit of
+150. The patched netlist has not yet been simulated against the changed RTL.
 
-Note that the slack through the compare does not include the fanout of the
-write select, which the ECO gate has to drive. Measured in the same placement
-from the arrival at below[f] to the required time at replace[f], the margin
-is 33 ps for the worst field and 161 ps for the best, and the AO21 gate takes
-about 40 ps of it. The ECO path is therefore still short on some fields at
-placement and will need timing repair in the ECO step. The clock tree will
-later clock the SRAMs about 50 ps early, which helps the bank-read path but
-is not counted here.
+The gate puts the compare in series with the field write, so the base design
+must keep at least 150 ps at SS on three paths: from the bank read data
+through the compare, from the merged-word register through the compare, and
+the ECO margin. The ECO margin is the required time at a select driver, less
+the arrival at below[f], less the delay of an AO21 gate into the select's
+load. The project's check (make eco1-reserve) reports all three per field.
 
-On the routed partition of run 021 the project's ECO 1 reserve check
-(make eco1-reserve) gives +54.8 ps on the bank-read path and +242.5 ps on
-the forwarding loop through the compare, and -158.4 ps on the ECO path of
-field 2, where the compare arrives at 1011 ps against a write-select
-required time of 976 ps and the gate into the select's 12.7 fF takes
-123 ps. The reserve is therefore not met, and the merge unit has to be
-changed before the RTL is frozen. The
-placement density around the merge unit is kept low enough to add 150 cells
-(about 21 um2 plus repair buffers), and the local density is to be measured.
+The compare is built to arrive early. Each field is compared with all five
+possible sources of the word (80 comparators), and the result for the word's
+source is selected after the compares, so the word select no longer lies
+between the SRAM outputs and the compare. The carry tree nodes are kept as
+nets in alternating polarity, because synthesis sees no late arrival at the
+SRAM outputs and would otherwise map a ripple chain. The compare select is
+split over two kept groups and an OR2, so that below[f] is driven by a logic
+gate. A buffer there would be removed at global placement, and the net would
+lose its name.
+
+The parallel compares add about 2,900 standard cells (10 %) to the
+partition. The table below gives the worst field of each figure after clock
+tree synthesis (SS, propagated clocks, run 028), for the previous merge unit
+with one select per field and for the present one. The present figures were taken
+with the check's select lookup changed to the four named selects of each
+field.
+
+==============================================  ==========  ==========
+Figure                                          Previous    Present
+==============================================  ==========  ==========
+Bank-read path through the compare (ps)         +86.0       +120.0
+Forwarding loop through the compare (ps)        +298.8      +274.3
+ECO margin (ps)                                 -141.7      -14.2
+Select load of the worst ECO field (fF)         11.8        7.5
+AO21 delay into that load (ps)                  116.3       74.3
+==============================================  ==========  ==========
+
+The reserve is not met. The compare of the worst field still arrives at
+1042 ps, because the bank SRAMs are clocked about 80 ps after the merge
+registers in this analysis, read data leaves them about 240 ps after the
+clock edge, and the bank-read path keeps enough slack that placement does
+not speed it up further. The select's required time lies about 70 ps before
+that of the merged-word register, because a select drives a NAND2 and an
+OA21 in each of its four bits. Placement estimates were about 20 ps
+optimistic against the routed partition.
 
 After ECO 1 the router still raises M[s] for a fine update at or above the
 stored field, which then changes nothing and is not reported as lowering. M[s]

@@ -45,49 +45,17 @@ proc is_register {cell} {
   return [expr {[llength [get_pins -quiet -of_objects $cell -filter "is_register_clock"]] > 0}]
 }
 
-# The buffers behind the write select are removed at floorplan and the net
-# loses its name. Its driver is then found from the field's select register as
-# the first gate whose fanout reaches all 16 bits of the field and whose
-# inputs do not depend on the read data.
-proc select_driver {field} {
-  set named [get_nets -quiet "u_merge.replace\\\[$field\\\]"]
-  if {[llength $named]} {
-    return [list [output_pin $named] named]
-  }
-
-  set data_bits {}
-  for {set bit 0} {$bit < 16} {incr bit} {
-    lappend data_bits [get_full_name [get_pins "merged\\\[[expr {16 * $field + $bit}]\\\]\$_DFF_P_/D"]]
-  }
-  set select_register [get_cells "u_merge.merge_field\\\[$field\\\]\$_DFF_P_"]
-  set front [get_pins -of_objects $select_register -filter "direction == output"]
-  for {set level 1} {$level <= 3} {incr level} {
-    set next {}
-    foreach pin $front {
-      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-        set cell [get_cells -of_objects $load]
-        if {[is_register $cell]} continue
-        foreach out [get_pins -of_objects $cell -filter "direction == output"] {
-          set reached [lmap end [get_fanout -flat -endpoints_only -from $out] {get_full_name $end}]
-          set covered 1
-          foreach bit $data_bits {
-            if {[lsearch -exact $reached $bit] < 0} {
-              set covered 0
-              break
-            }
-          }
-          set sources [lmap start [get_fanin -flat -startpoints_only -to $out] {get_full_name $start}]
-          set data_source [expr {[lsearch -regexp $sources {^(merged\[|u_bank[0-3]\.u_ram\.u_ram/)}] >= 0}]
-          if {$covered && !$data_source} {
-            return [list $out traced]
-          }
-          lappend next $out
-        }
-      }
+# Split write selects: four kept nets per field, one per four bits
+proc select_drivers {field} {
+  set pins {}
+  for {set quarter 0} {$quarter < 4} {incr quarter} {
+    set net [get_nets -quiet "u_merge.write_select\\\[[expr {4 * $field + $quarter}]\\\]"]
+    if {[llength $net] == 0} {
+      return {}
     }
-    set front $next
+    lappend pins [output_pin $net]
   }
-  return [list "" none]
+  return $pins
 }
 
 # ----------------------------------------------------------------------------
@@ -163,11 +131,12 @@ for {set field 0} {$field < $fields} {incr field} {
     exit 1
   }
   set below_pin [output_pin $below]
-  lassign [select_driver $field] select_pin method
-  if {$select_pin eq ""} {
-    puts "eco1 reserve: no write select driver found for field $field"
+  set select_pins [select_drivers $field]
+  if {[llength $select_pins] != 4} {
+    puts "eco1 reserve: no write select drivers found for field $field"
     exit 1
   }
+  set method named
 
   set bank_slack [worst_slack $banks $below]
   set loop_slack [worst_slack $merged $below]
@@ -177,15 +146,24 @@ for {set field 0} {$field < $fields} {incr field} {
   }
 
   set below_arrival [expr {max([get_property $below_pin arrival_max_rise], [get_property $below_pin arrival_max_fall])}]
-  set select_required inf
-  foreach edge {rise fall} {
-    set required [expr {[get_property $select_pin arrival_max_$edge] + [get_property $select_pin slack_max_$edge]}]
-    set select_required [expr {min($select_required, $required)}]
+  set margin ""
+  foreach pin $select_pins {
+    set required_pin inf
+    foreach edge {rise fall} {
+      set required [expr {[get_property $pin arrival_max_$edge] + [get_property $pin slack_max_$edge]}]
+      set required_pin [expr {min($required_pin, $required)}]
+    }
+    set load_pin [sta::capacitance_sta_ui [sta::Net_capacitance [get_nets -of_objects $pin] $scene max]]
+    set delay_pin [gate_delay [get_property $below_pin slew_max_rise] [get_property $below_pin slew_max_fall] $load_pin]
+    set margin_pin [expr {$required_pin - $below_arrival - $delay_pin}]
+    if {$margin eq "" || $margin_pin < $margin} {
+      set margin $margin_pin
+      set select_pin $pin
+      set select_required $required_pin
+      set select_load $load_pin
+      set delay $delay_pin
+    }
   }
-  set select_net  [get_nets -of_objects $select_pin]
-  set select_load [sta::capacitance_sta_ui [sta::Net_capacitance $select_net $scene max]]
-  set delay [gate_delay [get_property $below_pin slew_max_rise] [get_property $below_pin slew_max_fall] $select_load]
-  set margin [expr {$select_required - $below_arrival - $delay}]
   set span [manhattan_um $below_pin $select_pin]
 
   set worst [expr {min($bank_slack, $loop_slack, $margin)}]

@@ -20,6 +20,9 @@ if {$::env(FLAT_STEP) eq "parasitics"} {
     extract_parasitics -ext_model_file $::env(FLAT_RCX_RULES)
     write_spef $::env(FLAT_DB_SPEF)
   } else {
+    # Clock wires are routed on M5 and above, so their estimate takes M5's
+    # resistance and not the platform's default of about 51 ohm/um.
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement -spef_file $::env(FLAT_DB_SPEF)
   }
 

@@ -82,7 +82,7 @@ export POST_CTS_TCL           = $(PART_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export MIN_CLK_ROUTING_LAYER  = M5
-export HOLD_SLACK_MARGIN      = 6
+export HOLD_SLACK_MARGIN      = 12
 export SETUP_SLACK_MARGIN     = 5
 
 # ----------------------------------------------------------------------------

@@ -32,6 +32,10 @@ module hzc_merge
     return (left > right) ? left : right;
   endfunction
 
+  localparam int SOURCES   = BANKS + 1;
+  localparam int QUARTERS  = 4;
+  localparam int QUARTER_W = DEPTH_W / QUARTERS;
+
   logic                                 address_valid;
   update_t                              address_op;
   logic                                 merge_valid;
@@ -49,14 +53,19 @@ module hzc_merge
   update_t                              tree_op;
   logic [3:0][DEPTH_W-1:0]              group_max;
 
-  logic [FINE_PER_WORD-1:0][DEPTH_W-1:0] old_word;
-  logic [FINE_PER_WORD-1:0][DEPTH_W-1:0] new_word;
-  logic [FINE_PER_WORD-1:0][DEPTH_W-1:0] merged_fields;
+  logic [SOURCES-1:0][FINE_PER_WORD-1:0][DEPTH_W-1:0] source_word;
+  logic [SOURCES-1:0]                                 source_select;
+  logic [FINE_PER_WORD-1:0][DEPTH_W-1:0]              new_word;
+  logic [FINE_PER_WORD-1:0][DEPTH_W-1:0]              merged_fields;
+  logic [FINE_PER_WORD-1:0]                           select_clear;
+  logic [FINE_PER_WORD-1:0][QUARTERS-1:0]             select_field;
 
-  // The field compares and write selects stay as named nets, so that ECO 1
-  // can gate each select with its compare in the netlist.
-  (* keep *) logic [FINE_PER_WORD-1:0]  replace;
-  (* keep *) logic [FINE_PER_WORD-1:0]  below;
+  // The old word, the field compares and the write selects stay as named
+  // nets, so that ECO 1 can gate each select with its field's compare in the
+  // netlist.
+  (* keep *) logic [FINE_PER_WORD-1:0][DEPTH_W-1:0]   old_word;
+  (* keep *) logic [FINE_PER_WORD-1:0]                below;
+  (* keep *) logic [FINE_PER_WORD-1:0][QUARTERS-1:0]  write_select;
 
   logic [FINE_PER_WORD-1:0]             lower_fields;
   logic                                 lower_clear;
@@ -101,6 +110,22 @@ module hzc_merge
     lower_tile    <= merge_op.tile;
   end
 
+  // ---------------------------------------------------------------- write select registers
+  // Each quarter of a field has its own select register and gate, so that the
+  // ECO gate on a select drives four bits. The copies carry keep because
+  // synthesis would otherwise merge registers with the same input.
+  for (genvar f = 0; f < FINE_PER_WORD; f++) begin : g_select
+    (* keep *) always_ff @(posedge clk) begin
+      select_clear[f] <= address_op.op == OP_CLEAR;
+    end
+
+    for (genvar q = 0; q < QUARTERS; q++) begin : g_quarter
+      (* keep *) always_ff @(posedge clk) begin
+        select_field[f][q] <= address_op.field == 4'(f);
+      end
+    end
+  end
+
   // ---------------------------------------------------------------- merge
   // The merged-word register holds the only pending write of the partition,
   // because a merged word is always written in the next cycle. It drives the
@@ -108,50 +133,76 @@ module hzc_merge
   // of the same word issued one cycle after the merging read.
   assign merge_writes = merge_valid && !merge_op.op[1];
 
-  // Word source and field selects are decoded one cycle early, so only an
-  // AND-OR select lies between the bank read data and the compares.
+  assign source_word   = {merged, read_data};
+  assign source_select = {merge_forward, merge_source};
+
   always_comb begin
-    old_word = merge_forward ? merged : '0;
-    for (int b = 0; b < BANKS; b++) begin
-      old_word = old_word | (merge_source[b] ? read_data[b] : '0);
+    old_word = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      old_word = old_word | (source_select[s] ? source_word[s] : '0);
     end
   end
 
   // ---------------------------------------------------------------- field compares
-  // Synthesis sees no late arrival at the bank read data and maps a flat
-  // less-than as a ripple chain, so the carry tree above the first level is
-  // kept as nets. below[f] is the carry out of old + ~maximum.
+  // Each field is compared with all five word sources and the source is
+  // picked after the compares, to keep the word select off the path from the
+  // SRAM outputs to below[f]. below is the carry out of old + ~maximum. The
+  // tree nodes are kept as nets in alternating polarity, so that a level can
+  // map to a single inverting gate, because synthesis sees no late arrival at
+  // the SRAM outputs and would otherwise build a ripple chain.
   for (genvar f = 0; f < FINE_PER_WORD; f++) begin : g_field
-    logic [DEPTH_W-1:0]      carry_1;
-    logic [DEPTH_W-1:0]      pass_1;
-    (* keep *) logic [7:0]   carry_2;
-    (* keep *) logic [7:0]   pass_2;
-    (* keep *) logic [3:0]   carry_4;
-    (* keep *) logic [3:0]   pass_4;
-    (* keep *) logic [1:0]   carry_8;
-    (* keep *) logic [1:0]   pass_8;
+    (* keep *) logic [SOURCES-1:0] source_below;
+    (* keep *) logic [1:0]         below_group;
 
-    assign carry_1 = old_word[f] & ~merge_op.maximum;
-    assign pass_1  = old_word[f] | ~merge_op.maximum;
+    for (genvar s = 0; s < SOURCES; s++) begin : g_source
+      logic [DEPTH_W-1:0]     carry_1;
+      logic [DEPTH_W-1:0]     pass_1;
+      (* keep *) logic [7:0]  carry_2_n;
+      (* keep *) logic [7:1]  pass_2_n;
+      (* keep *) logic [3:0]  carry_4;
+      (* keep *) logic [3:1]  pass_4;
+      (* keep *) logic [1:0]  carry_8_n;
+      (* keep *) logic        pass_8_n;
 
-    for (genvar k = 0; k < 8; k++) begin : g_pair
-      assign carry_2[k] = carry_1[2*k+1] | (pass_1[2*k+1] & carry_1[2*k]);
-      assign pass_2[k]  = pass_1[2*k+1] & pass_1[2*k];
+      assign carry_1 = source_word[s][f] & ~merge_op.maximum;
+      assign pass_1  = source_word[s][f] | ~merge_op.maximum;
+
+      for (genvar k = 0; k < 8; k++) begin : g_pair
+        assign carry_2_n[k] = !(carry_1[2*k+1] || (pass_1[2*k+1] && carry_1[2*k]));
+        if (k > 0) begin : g_pass
+          assign pass_2_n[k] = !(pass_1[2*k+1] && pass_1[2*k]);
+        end
+      end
+
+      for (genvar k = 0; k < 4; k++) begin : g_quad
+        assign carry_4[k] = !(carry_2_n[2*k+1] && (pass_2_n[2*k+1] || carry_2_n[2*k]));
+        if (k > 0) begin : g_pass
+          assign pass_4[k] = !(pass_2_n[2*k+1] || pass_2_n[2*k]);
+        end
+      end
+
+      for (genvar k = 0; k < 2; k++) begin : g_octet
+        assign carry_8_n[k] = !(carry_4[2*k+1] || (pass_4[2*k+1] && carry_4[2*k]));
+      end
+
+      assign pass_8_n        = !(pass_4[3] && pass_4[2]);
+      assign source_below[s] = !(carry_8_n[1] && (pass_8_n || carry_8_n[0]));
     end
 
-    for (genvar k = 0; k < 4; k++) begin : g_quad
-      assign carry_4[k] = carry_2[2*k+1] | (pass_2[2*k+1] & carry_2[2*k]);
-      assign pass_4[k]  = pass_2[2*k+1] & pass_2[2*k];
-    end
+    // The source select is split over two kept groups, so that below[f] is
+    // driven by one gate and keeps its name through buffer removal.
+    assign below_group[0] = |(source_select[2:0] & source_below[2:0]);
+    assign below_group[1] = |(source_select[4:3] & source_below[4:3]);
+    assign below[f]       = below_group[0] || below_group[1];
 
-    for (genvar k = 0; k < 2; k++) begin : g_octet
-      assign carry_8[k] = carry_4[2*k+1] | (pass_4[2*k+1] & carry_4[2*k]);
-      assign pass_8[k]  = pass_4[2*k+1] & pass_4[2*k];
-    end
+    // Field write per quarter
+    for (genvar q = 0; q < QUARTERS; q++) begin : g_quarter
+      localparam int FIRST = q * QUARTER_W;
 
-    assign below[f]    = carry_8[1] | (pass_8[1] & carry_8[0]);
-    assign replace[f]  = merge_clear || merge_field[f];
-    assign new_word[f] = replace[f] ? merge_op.maximum : old_word[f];
+      assign write_select[f][q]               = select_clear[f] || select_field[f][q];
+      assign new_word[f][FIRST +: QUARTER_W] = write_select[f][q] ? merge_op.maximum[FIRST +: QUARTER_W]
+                                                                  : old_word[f][FIRST +: QUARTER_W];
+    end
   end
 
   // Lowering is kept per field and reduced after the register.
