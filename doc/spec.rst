@@ -648,13 +648,16 @@ later. The core loads segment k of every count into the held word k cycles
 after segment 0 and raises its request with the last segment, so the word
 holds the exact counts of one cycle.
 
-Each count has its own four clock gates for its held segments. In the first
-top tree a single gate per segment served all five counts, and its clock net
-drew segment k of every count together, so each count was spread over the
-die. Its carries then took -126 ps and the gate enables up to -615 ps. With
-gates of its own, a count's segments, carries, held flops and gates can be
-placed together. The start of a snapshot round is registered before segment 0
-loads, so each segment gate opens on a flop of the load sequence.
+The held segments load through enable multiplexers and have no clock gates.
+In the first top tree a single gate per segment served all five counts, and
+its clock net drew segment k of every count together, so each count was
+spread over the die (carries at -126 ps, gate enables at up to -615 ps). A
+gate per count and segment then left its eight held flops up to 100 um
+apart, because each flop lies between its count bit and the snapshot
+crossing, and the gate's branch reached them about 200 ps after the mean of
+the tree (run 029). The start of a snapshot round is registered before
+segment 0 loads, so every load enable comes from a flop of the load
+sequence.
 
 9 Test
 ======

@@ -9,7 +9,6 @@ module hzc_core_regs
   input  logic                 clk_core,
   input  logic                 rst_port_n,
   input  logic                 rst_n,
-  input  logic                 scan_en,
   input  logic                 control_request,
   input  logic                 control_word,
   output logic                 control_ack,
@@ -215,9 +214,6 @@ module hzc_core_regs
   logic [COUNTERS-1:0][COUNT_SEGMENTS-1:0][COUNT_SEGMENT_W-1:0] held;
   logic                                                         held_ready;
 
-  // Each count has its own segment gates, so that its count, carry and held
-  // flops can be placed together. Gates shared by all five counts drew the
-  // counts apart and stretched both the carries and the gate enables.
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
     logic [COUNT_SEGMENTS-1:0][COUNT_SEGMENT_W-1:0] count;
     logic [COUNT_SEGMENTS-1:1]                      carry;
@@ -238,19 +234,17 @@ module hzc_core_regs
       end
     end
 
+    // The held segments load through enable multiplexers and not clock gates.
+    // A segment's eight flops follow their count bits and the snapshot
+    // crossing and land up to 100 um apart, so a gate's branch reached them
+    // about 200 ps after the rest of the tree.
     for (genvar k = 0; k < COUNT_SEGMENTS; k++) begin : g_segment
-      logic                       segment_clk;
       logic [COUNT_SEGMENT_W-1:0] stored;
 
-      hzc_clock_gate u_gate (
-        .clk       (clk_core),
-        .enable    (snapshot_load[k]),
-        .scan_en   (scan_en),
-        .gated_clk (segment_clk)
-      );
-
-      always_ff @(posedge segment_clk) begin
-        stored <= count[k];
+      always_ff @(posedge clk_core) begin
+        if (snapshot_load[k]) begin
+          stored <= count[k];
+        end
       end
 
       assign held[c][k] = stored;

@@ -318,7 +318,6 @@ module hzc_top
     .clk_core         (clk_core),
     .rst_port_n       (rst_core_port_n),
     .rst_n            (rst_zone_n[1]),
-    .scan_en          (scan_en),
     .control_request  (control_request),
     .control_word     (control_word),
     .control_ack      (control_ack),
