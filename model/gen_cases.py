@@ -10,7 +10,7 @@ import sys
 from model.hzc_model import (
     OP_CLEAR, OP_FINE, OP_IGNORED, OP_QUERY, SUPER_TILES, BANKS, COARSE_SIDE,
     BlockModel, LoweringReport, PartitionModel, PartitionUpdate, Primitive,
-    QueryReply, Request, Update, ViewBox, coarse_in_super_tile)
+    QueryReply, Request, Update, ViewBox, bank_column, coarse_in_super_tile)
 
 GENERATOR = "model/gen_cases.py"
 
@@ -44,7 +44,8 @@ LINK_RESERVED_OPS = (2, 3)
 
 # A full clear makes all 64 super-tiles stale. A fence after it idles past the
 # interface's settling bound of 4,096 cycles, so refresh queries are over.
-SETTLE_ALL_CYCLES = 4096 + 104
+SETTLE_BOUND_CYCLES = 4096
+SETTLE_ALL_CYCLES   = SETTLE_BOUND_CYCLES + 104
 
 # Lowering reports must reach the bench before its fence ends.
 PART_FENCE_CYCLES = 16
@@ -88,24 +89,33 @@ class TopCase:
         self.waiting = []
         self.primitives = 0
         self.updates = 0
+        self.refresh_enabled = True
+        self.screen_cleared = False
+        self.settled = False
 
-    def primitive(self, view0, view1, far, must_pass=False, must_be_optional=False):
+    def primitive(self, view0, view1, far, must_pass=False, must_be_optional=False,
+                  must_reject=False):
+        if must_reject and not self.settled:
+            raise AssertionError(f"{self.name}: a rejection is required only of settled maxima")
         tag = (self.primitives * 0x9E3779 + self.seed) & 0xFFFFFF
         self.primitives += 1
         word = Primitive([view0, view1], far, tag).pack()
         self.stimulus.append(KIND_PRIMITIVE << 252 | word)
-        self.waiting.append((tag, word, must_pass, must_be_optional))
+        self.waiting.append((tag, word, must_pass, must_be_optional, must_reject))
 
     # A primitive may meet any update of its interval, also one later in the
     # file, so its expected words are taken once the interval is complete.
     def settle(self):
-        for tag, word, must_pass, must_be_optional in self.waiting:
+        for tag, word, must_pass, must_be_optional, must_reject in self.waiting:
             results = self.model.primitive(word)
             if must_pass and any(result.optional for result in results):
                 raise AssertionError(f"{self.name}: primitive {tag:06x} may be rejected")
-            if must_be_optional and not all(result.optional for result in results):
+            if (must_be_optional or must_reject) and not all(result.optional for result in results):
                 raise AssertionError(f"{self.name}: primitive {tag:06x} must be optional")
-            self.expected.extend(results)
+            # A primitive that settled maxima must reject has no expected
+            # words, so any result of it is out of place in the file.
+            if not must_reject:
+                self.expected.extend(results)
         self.waiting = []
 
     def update(self, v, op, column, row, field, maximum, minimum, link=None):
@@ -115,6 +125,7 @@ class TopCase:
         self.model.update(link, word)
         self.stimulus.append(KIND_UPDATE << 252 | link << 48 | word)
         self.updates += 1
+        self.settled = False
 
     def clear(self, v, column, row, maximum, minimum):
         self.update(v, OP_CLEAR, column, row, 0, maximum, minimum)
@@ -124,14 +135,20 @@ class TopCase:
             for column in range(COARSE_SIDE):
                 for v in range(2):
                     self.clear(v, column, row, *values(v, column, row))
+        self.screen_cleared = True
 
     def fence(self, idle=0):
         self.settle()
         self.model.fence()
         self.stimulus.append(KIND_FENCE << 252 | idle)
+        if idle >= SETTLE_BOUND_CYCLES and self.refresh_enabled and self.screen_cleared:
+            self.settled = True
 
     def register_write(self, address, data):
         self.stimulus.append(KIND_REGISTER << 252 | address << 32 | data)
+        if address == ADDRESS_CONTROL:
+            self.refresh_enabled = bool(data & 1)
+            self.settled = False
 
     def write(self, directory):
         self.settle()
@@ -617,6 +634,105 @@ def top_raise_links():
     return case
 
 
+# Merge compares of lowering updates. Source 4 is the merged-word register.
+LOWER_SOURCES = 5
+LOWER_FLOOR   = 0x0100
+LOWER_MINIMUM = 0x0080
+
+
+def lowering_values(rng, k, floor):
+    """New and old field values above floor that differ only in bits 2k+1..2k.
+
+    The old value's bits below the pair do not exceed the new value's, so the
+    pair alone decides the compare.
+    """
+    shift = 2 * k
+    below = (1 << shift) - 1
+    while True:
+        new = rng.randint(floor + 1, 0xFFFF)
+        pair = new >> shift & 3
+        if pair == 3:
+            continue
+        old_pair = rng.randint(pair + 1, 3)
+        old_low = rng.randint(0, new & below)
+        old = new & ~(4 * below + 3) | old_pair << shift | old_low
+        return new, old
+
+
+def top_lower_fields():
+    case = TopCase("lower_fields", 18)
+    rng = case.random
+
+    def whole(s, zmin):
+        left, top = 256 * (s % 8), 256 * (s // 8)
+        return box(left, left + 255, top, top + 255, zmin, zmin + 0x100)
+
+    # Every partition, field and word source is paired with group 0, which
+    # carries through every pass node, and with one of groups 1 to 7.
+    tests = []
+    for partition in range(8):
+        for field in range(16):
+            for source in range(LOWER_SOURCES):
+                for k in (0, 1 + (partition + field + source) % 7):
+                    tests.append((partition, field, source, k))
+    rng.shuffle(tests)
+    rounds = len(tests) // SUPER_TILES
+
+    # A super-tile takes one test per round with rising values, so that the
+    # lowered field is always its only maximum.
+    plans = []
+    for s in range(SUPER_TILES):
+        chosen = []
+        used = set()
+        for partition, field, source, k in tests[s * rounds:(s + 1) * rounds]:
+            while True:
+                new, old = lowering_values(rng, k, LOWER_FLOOR)
+                if new not in used:
+                    used.add(new)
+                    break
+            bank = rng.randrange(BANKS) if source == BANKS else source
+            chosen.append((new, old, partition, field, source, bank))
+        plans.append(sorted(chosen))
+
+    case.register_write(ADDRESS_CONTROL, 1)
+    case.clear_all(lambda v, column, row: (LOWER_FLOOR, LOWER_MINIMUM))
+    case.fence(SETTLE_ALL_CYCLES)
+
+    for round_index in range(rounds):
+        round_tests = []
+        for s in range(SUPER_TILES):
+            new, old, partition, field, source, bank = plans[s][round_index]
+            v, p = divmod(partition, 4)
+            column, row = coarse_in_super_tile(s, bank_column(p, bank), bank)
+            round_tests.append((s, v, column, row, field, source, new, old))
+
+        # raise the field to the old value, with no lowering anywhere
+        for s, v, column, row, field, source, new, old in round_tests:
+            case.update(v, OP_FINE, column, row, field, old, LOWER_MINIMUM)
+        case.fence(64)
+
+        # Forwarded tests go first, so that no refresh query splits a pair.
+        # The first update of a pair rewrites another field with its own value.
+        ordered = sorted(round_tests, key=lambda test: test[5] != BANKS)
+        for s, v, column, row, field, source, new, old in ordered:
+            if source == BANKS:
+                other = (field + 1 + rng.randrange(15)) % 16
+                same = case.model.committed.read_fine(v, column, row, other)
+                case.update(v, OP_FINE, column, row, other, same, LOWER_MINIMUM)
+            case.update(v, OP_FINE, column, row, field, new, LOWER_MINIMUM)
+
+        # The fence's own wait for credits and quiet cycles adds to the idle,
+        # so the bound itself is enough.
+        case.fence(SETTLE_BOUND_CYCLES)
+
+        # probes between the new and the old maximum
+        for s, v, column, row, field, source, new, old in round_tests:
+            case.primitive(whole(s, new + 1), whole(s, new + 1), new + 1, must_reject=True)
+            case.primitive(whole(s, new), whole(s, new), new, must_pass=True)
+        case.fence(0)
+    return case
+
+
 # ============================================================================
 # Partition case builder
 # ============================================================================
@@ -930,6 +1046,7 @@ CASES = {
     "top_refresh":     top_refresh,
     "top_review_r1":   top_review_r1,
     "top_raise_links": top_raise_links,
+    "top_lower_fields": top_lower_fields,
     "part_merge":      part_merge,
     "part_linebuffer": part_linebuffer,
     "part_random":     part_random,

@@ -1437,6 +1437,63 @@ module hzc_top_tb;
     reject_beyond_settled("after the sweep");
   endtask
 
+  // Raise of one settled fine maximum in its 2-bit group k, the lower bits
+  // kept. -1 when the value has no group below 3.
+  function automatic int raised_value(int v, int x, int y, int f, int k);
+    int t   = tile_index(v, x, y);
+    int old = int'(shadow_fine[t][16 * f +: 16]);
+    if (!shadow_known[t][f]) return -1;
+    for (int i = 0; i < 8; i++) begin
+      int group = (k + i) % 8;
+      if ((old >> (2 * group) & 3) != 3) return old | 3 << (2 * group);
+    end
+    return -1;
+  endfunction
+
+  // Raises compared in every partition, bank and field, from the bank and
+  // from the merged word, start no refresh. Needs a settled screen.
+  task automatic raise_without_refresh();
+    logic [31:0] count_before;
+    order(REFRESHES);
+    count_before = command_result;
+
+    // bank reads, consecutive updates on other words
+    for (int f = 0; f < 16; f++) begin
+      for (int i = 0; i < 32; i++) begin
+        int v     = i / 16;
+        int p     = i / 4 % 4;
+        int b     = i % 4;
+        int x     = 4 * (i % 8) + (p - b + 4) % 4;
+        int y     = 4 * (i / 8) + b;
+        int value = raised_value(v, x, y, f, f + i);
+        if (value < 0) fail($sformatf("raise: no raise left for view %0d tile %0d %0d field %0d", v, x, y, f));
+        else send(2 * v + (x & 1), make_update(OP_FINE, x, y, f, value, 16'hFFFF));
+      end
+    end
+    order(FENCE);
+
+    // Each word takes its 16 fields back to back on one link of its view,
+    // so that the later fields can read the merged word.
+    for (int i = 0; i < 32; i++) begin
+      int v = i / 16;
+      int p = i / 4 % 4;
+      int b = i % 4;
+      int x = 4 * (i % 8) + (p - b + 4) % 4;
+      int y = 16 + 4 * (i / 8) + b;
+      for (int f = 0; f < 16; f++) begin
+        int value = raised_value(v, x, y, f, 3 * f + i);
+        if (value < 0) fail($sformatf("raise: no raise left for view %0d tile %0d %0d field %0d", v, x, y, f));
+        else send(2 * v, make_update(OP_FINE, x, y, f, value, 16'hFFFF));
+      end
+    end
+    order(FENCE, REFRESH_WAIT);
+
+    order(REFRESHES);
+    if (command_result != count_before) begin
+      fail($sformatf("raises alone moved REFRESH_COUNT from %0d to %0d", count_before, command_result));
+    end
+  endtask
+
   task automatic test_visibility();
     order(CASE, .where("clear_all"));
     hold_core_reset(2 * CORE_RESET_MIN);
@@ -1946,7 +2003,11 @@ module hzc_top_tb;
         "workload":       test_workload();
         "random":         test_random();
         "visibility":     test_visibility();
-        "refresh":        order(CASE, .where("refresh"));
+        "refresh": begin
+          order(CASE, .where("refresh"));
+          order(CASE, .where("lower_fields"));
+          raise_without_refresh();
+        end
         "review_r1":      order(CASE, .where("review_r1"));
         "raise_links":    order(CASE, .where("raise_links"));
         "registers":      test_registers();
