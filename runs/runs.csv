@@ -12,18 +12,19 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 011,hzc_top,detailed place,-524.1,-7072,,,,191777,cells moved after global placement; functional worst -210.7 (u_core_regs counters); floorplan check PASS
 012,hzc_part,detailed route,8.1,0.0,4.9,0,,,stopped by DRT-0255 at the east banks' pin edge; M5 strap via stacks 1.7 um from the pins; tree stage +8.1/+4.9 ps beyond 5/12 ps margins
 013,hzc_part,detailed route,7.4,0.0,1.1,0,,,same DRT-0255 boxes with the M5 straps 3.2 um from the pin edges; cause is the east banks' M5 track offset
-014,hzc_top,clock tree,-803.3,,,,,,run 011 placement with placed partition views: 595 delay buffers, 1.96 ns to a partition clock pin (808 fF clock pin in the placed view); stopped
+014,hzc_top,clock tree,-803.3,,,,,,"run 011 placement with placed partition views: 595 delay buffers, 1.96 ns to a partition clock pin (808 fF clock pin in the placed view); stopped"
 016,hzc_top,detailed place,-543.6,-1937.3,11.6,,,191954,link ends registered; functional worst -78.2 (counter segments 570 um apart); scan heads on dead repeater chains
 015,hzc_part,global route,5.2,0.0,-0.5,0,,,east banks on the M5 track grid; stopped by DPL-0036 on long-wire buffers placed over the west banks in repair after global routing
-017,hzc_part,detailed route,8.0,0.0,0.2,0,42714,,from synthesis with the early-decoded merge unit; no repair after global routing; detailed routing stopped after three iterations (53533, 43211, 42714): SRAM pins 6 nm off the M4 tracks
-018,hzc_top,clock tree,-663.9,-22040.1,11.7,,,,counter flops moved to the spine centre, logic left behind; no scan failures; tree stopped in repair at -657.7
+017,hzc_part,detailed route,8.0,0.0,0.2,0,42714,,"from synthesis with the early-decoded merge unit; no repair after global routing; detailed routing stopped after three iterations (53533, 43211, 42714): SRAM pins 6 nm off the M4 tracks"
+018,hzc_top,clock tree,-663.9,-22040.1,11.7,,,,"counter flops moved to the spine centre, logic left behind; no scan failures; tree stopped in repair at -657.7"
 019,hzc_top,clock tree,-102.8,-180761.4,,,,,run 016 placement flow without the counter move; tree against post-tree partition views; repair still running at -102.8 when the runs ended
 020,hzc_part,detailed route,7.8,0.0,2.3,0,11744,,macros on the M4 track grid: no DRT-0419; 11744 violations after iteration 0 against 53533 in run 017; still routing when the runs ended
-022,hzc_top,clock tree,-614.7,-19130.7,-202.3,,,,run 019 placement; tree without repair: gate enables fail (clocked 140 to 250 ps early, ICG setup 80 ps); gate sizing and -balance_levels changed nothing; flop arrivals 938 to 1249 ps
-023,hzc_top,power grid,,,,,,,IR on run 019 placement: spine outer rails unfed (halo 2.16 um); halo 1.08 um and M8/M9 at 6.25 um: top 1.58%/1.62%, with partition 2.34%/2.14% VDD/VSS
-021,hzc_part,gds,-176.6,-3004.5,-10.5,0,0,4222,run 020 database routed: 0 violations after 8 iterations (1 h 54 min); sign-off FAIL on slack (long nets on M2/M3), electrical (slew, scan_out port buffers) and gatesim (outputs in reset with flops at one)
-024,hzc_top,clock tree,-225.6,-410.9,-179.4,,,,RTL with flop-driven gate enables: placed -288.4 ps on one counter carry, 3 endpoints; hold repair stopped by RSZ-0060 after 14549 buffers (flop arrivals spread about 300 ps)
-026,hzc_part,global route,5.1,,0.2,0,,,run 021 netlist: resistance-aware global routing and repair on its parasitics; no overflow, no DPL-0036; scan_out port buffers; not routed
+022,hzc_top,clock tree,-614.7,-19130.7,-202.3,,,,"run 019 placement; tree without repair: gate enables fail (clocked 140 to 250 ps early, ICG setup 80 ps); gate sizing and -balance_levels changed nothing; flop arrivals 938 to 1249 ps"
+023,hzc_top,power grid,,,,,,,"IR on run 019 placement: spine outer rails unfed (halo 2.16 um); halo 1.08 um and M8/M9 at 6.25 um: top 1.58%/1.62%, with partition 2.34%/2.14% VDD/VSS"
+021,hzc_part,gds,-176.6,-3004.5,-10.5,0,0,4222,"run 020 database routed: 0 violations after 8 iterations (1 h 54 min); sign-off FAIL on slack (long nets on M2/M3), electrical (slew, scan_out port buffers) and gatesim (outputs in reset with flops at one)"
+024,hzc_top,clock tree,-225.6,-410.9,-179.4,,,,"RTL with flop-driven gate enables: placed -288.4 ps on one counter carry, 3 endpoints; hold repair stopped by RSZ-0060 after 14549 buffers (flop arrivals spread about 300 ps)"
+026,hzc_part,global route,5.1,,0.2,0,,,"run 021 netlist: resistance-aware global routing and repair on its parasitics; no overflow, no DPL-0036; scan_out port buffers; not routed"
 025,hzc_top,global route,-225.6,-410.9,,0,,,views of the routed partition; setup-only repair; global routing cleared overflow only after 30 extra iterations (42 min); repair after it stalled in incremental rerouting and was stopped
 027,hzc_top,global route,-412.1,,,,,,trials: spine 60 um did not reduce overflow (clock nets from buffers legalized in channels cross partitions); leaf delay balancing made hold worse (-302.6 to -481.7 ns TNS)
-028,hzc_part,clock tree,,,,,,,merge unit trial (split selects, parallel compares): ECO path -141.7 to -14.2 ps at the tree with placement estimates, +2900 cells; not adopted
+028,hzc_part,clock tree,,,,,,,"merge unit trial (split selects, parallel compares): ECO path -141.7 to -14.2 ps at the tree with placement estimates, +2900 cells; not adopted"
+029,hzc_part,gds,-11.9,-23.4,-14.3,0,0,4679,"from synthesis with the split merge unit, resistance-aware global routing and repair after it: routed in 7 iterations (1 h 29 min); sign-off open on 3 setup and 3 hold endpoints and 11 slew pins (SRAM clock trunk); gatesim passes"
