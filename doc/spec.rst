@@ -861,14 +861,34 @@ queue flops. The offsets as built are given in the run records.
 11.2 Top tree
 ------------
 
-The top tree drives about 11,000 top flops, the clock gates and the eight
-partition clock pins from clk_core at the west edge. The tree builder takes
-each partition's insertion delay from the clock tree path arcs of its routed
-timing view and balances the top's flops against the partitions' flops, not
-against their clock pins. Wires are estimated and routed on M5 to M7. Clock
-regclk has its own small tree in the register file. The constraints are read
-again with the tree built, and timing is repaired with the same margins as in
-the partition.
+The top tree drives about 11,000 top flops, about 200 clock gates and the
+eight partition clock pins from clk_core at the west edge. It is built in
+three steps.
+
+1. The partition clock pins are taken off the clock net before the tree is
+   built, and hard placement blockages cover each channel except 25 um at
+   either end. The tree builder is run with -no_insertion_delay, so that the
+   clock gates stay on the register tree. With the partitions on the clock
+   net it puts them and every clock gate on a macro tree clustered up to
+   370 um wide, and the top's flops spread from 900 to 1191 ps (run 025).
+   Tree buffers that the legalizer placed halfway up a channel drove nets
+   across the partitions (run 027), which the blockages prevent.
+2. Gated branches are lined up with the flop mean. A gate and the buffers
+   under it put its flops up to 170 ps late, so every gate with at least 32
+   flops that lies more than 40 ps after the mean gets its own buffer beside
+   it (a tap), driven from the ungated tree net whose arrival suits. The gates
+   of the primitive capture registers are tapped 40 ps ahead of the mean,
+   because the primitive ports have hold against the mean and setup against
+   610 ps of the cycle.
+3. Each partition clock pin gets a tap beside it, driven so that the pin
+   arrives at the flop mean less the partition's insertion delay, which is
+   the mean of the minimum and maximum clock tree path arcs of the slow view
+   (216.7 ps for the routed partition of run 021).
+
+Wires are estimated and routed on M5 to M7. Clock regclk has its own small
+tree in the register file. The constraints are read again with the tree
+built, and setup and hold are repaired with the same margins as in the
+partition.
 
 A timing view written before the partition's tree carries the partition's
 whole clock net as the capacitance of its clock pin, 808 fF, and no insertion
@@ -1152,5 +1172,12 @@ document. The top and partition testbenches check all results against the
 model and report the figures listed in Chertan-HZC interface, section 8. Each
 counterexample that the models found is a directed case of the partition or
 top testbench. The partition testbench passes its case files, its directed
-cases and its throughput run. The results of the top testbench are to be
-measured.
+cases and its throughput run. The top testbench passes its twelve runs
+(the number that the sign-off command allows). The refresh run plays
+top_refresh, then top_lower_fields, then a directed check that raising fine
+updates in every partition, bank and field, read from a bank or from the
+merged word, leave REFRESH_COUNT unchanged, since only lowering reports mark
+a super-tile stale (section 5.2). The lowering case and that check kill two
+merge-unit mutants of the compare tree that the other runs left alive. The
+top runs take about 58 s in all, above the 40 s that the sign-off command
+aims at.

@@ -42,9 +42,11 @@ proc sram_clock_buffer {name master x y input output} {
   return $buffer
 }
 
-# Own branch from the clock port: a trunk buffer at the port and a buffer
-# beside each SRAM. The flop tree's insertion is longer by several buffer
-# stages, so the SRAM edges arrive early.
+# Own branch from the clock port: a trunk buffer at the port, a buffer at
+# the centre of the SRAMs and a buffer beside each SRAM. The flop tree's
+# insertion is longer by several buffer stages, so the SRAM edges arrive
+# early. With the trunk buffer driving the SRAM buffers directly, about
+# 300 um of wire gave 366 ps of slew at their inputs (run 029).
 proc sram_clock_attach {buffer_master corner} {
   set block [ord::get_db_block]
   set root [$block findNet $::sram_clock_root]
@@ -55,12 +57,25 @@ proc sram_clock_attach {buffer_master corner} {
   $trunk setSigType CLOCK
   sram_clock_buffer sram_clock_trunk_buffer $buffer_master [$port_box xMin] [$port_box yMax] $root $trunk
 
+  set sum_x 0
+  set sum_y 0
+  foreach pin [sram_clock_pins] {
+    lassign [$pin getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count  [llength [sram_clock_pins]]
+  set centre [odb::dbNet_create $block sram_clock_centre]
+  $centre setSigType CLOCK
+  sram_clock_buffer sram_clock_centre_buffer $buffer_master \
+    [expr {$sum_x / $count}] [expr {$sum_y / $count}] $trunk $centre
+
   set index 0
   foreach pin [sram_clock_pins] {
     lassign [$pin getAvgXY] found x y
     set net [odb::dbNet_create $block sram_clock_$index]
     $net setSigType CLOCK
-    sram_clock_buffer sram_clock_buffer_$index $buffer_master $x $y $trunk $net
+    sram_clock_buffer sram_clock_buffer_$index $buffer_master $x $y $centre $net
     $pin connect $net
     incr index
   }

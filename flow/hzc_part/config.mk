@@ -83,7 +83,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export MIN_CLK_ROUTING_LAYER  = M5
 export HOLD_SLACK_MARGIN      = 12
-export SETUP_SLACK_MARGIN     = 5
+export SETUP_SLACK_MARGIN     = 15
 
 # ----------------------------------------------------------------------------
 # Routing and finishing
@@ -95,6 +95,7 @@ export SETUP_SLACK_MARGIN     = 5
 # which stopped runs 015 and 017 (DPL-0036).
 export ENABLE_RESISTANCE_AWARE      = 1
 export PRE_GLOBAL_ROUTE_TCL         = $(COMMON_FLOW)/legalizer_reach.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(PART_FLOW)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS          = 1

@@ -6,6 +6,7 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW     := $(PROJECT_ROOT)/flow/hzc_top
 COMMON_FLOW  := $(PROJECT_ROOT)/flow/common
 PART_VIEWS   ?= $(PROJECT_ROOT)/build/hzc_part_views
+export PART_VIEWS
 
 export DESIGN_NAME     = hzc_top
 export DESIGN_NICKNAME = hzc_top
@@ -93,12 +94,16 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The tree builder takes each partition's insertion delay from the clock tree
-# path arcs of its timing view and balances the top's flops against it.
+# The partition clock pins are taken off before the tree is built and hung on
+# it after, at the arrival that suits each partition's view (pre_cts.tcl,
+# post_cts.tcl). With no block sinks left, the tree builder needs no macro
+# tree, and -no_insertion_delay keeps the clock gates on the register tree,
+# where the default put them on a macro tree clustered 370 um wide.
 export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                                -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export MIN_CLK_ROUTING_LAYER  = M5
 export HOLD_SLACK_MARGIN      = 6
 export SETUP_SLACK_MARGIN     = 5
@@ -110,6 +115,7 @@ export SETUP_SLACK_MARGIN     = 5
 # routed on M2 and M3 took the routed slack from +7.8 to -176.6 ps (run 021).
 export ENABLE_RESISTANCE_AWARE      = 1
 export PRE_GLOBAL_ROUTE_TCL         = $(TOP_FLOW)/pre_global_route.tcl
+export FASTROUTE_TCL                = $(TOP_FLOW)/fastroute.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS          = 1

@@ -3,14 +3,19 @@
 # ============================================================================
 
 # Global placement leaves some cells over the partitions (about 800 of
-# 50,000) and a few in the channels, and the legalizer would put them in the
+# 50,000) and some in the channels, and the legalizer would put them in the
 # nearest rows, often the channel rows. Each such cell that is not a
-# repeater is moved to the nearer of the spine and the end zone right after
+# repeater is moved straight to the spine edge at its own x right after
 # global placement, so that repair sees its wires and the channels keep only
-# repeaters.
+# repeaters. No horizontal layer is free over a partition, so a cell moved to
+# an end zone at its own height left its nets across the partition row
+# (run 029). Cells in a channel mouth, within 25 um of the die edge, stay
+# where they are, since they are the link registers and port logic of the
+# pins there.
 set block   [ord::get_db_block]
-set core    [$block getCoreArea]
 set margin  [ord::microns_to_dbu 3.0]
+set mouth   [ord::microns_to_dbu 25.0]
+set die     [$block getDieArea]
 
 set north [[$block findInst u_part0] getBBox]
 set south [[$block findInst u_part4] getBBox]
@@ -18,8 +23,6 @@ set west  [[$block findInst u_part0] getBBox]
 set east  [[$block findInst u_part3] getBBox]
 set spine_top    [expr {[$north yMin] - $margin}]
 set spine_bottom [expr {[$south yMax] + $margin}]
-set west_zone    [expr {[$west xMin] - $margin}]
-set east_zone    [expr {[$east xMax] + $margin}]
 
 set moved 0
 foreach inst [$block getInsts] {
@@ -33,20 +36,19 @@ foreach inst [$block getInsts] {
   if {$x <= [$west xMin] || $x >= [$east xMax] || ($y >= [$south yMax] && $y <= [$north yMin])} {
     continue
   }
-
-  # Nearest of the spine edge and the two end zones
-  if {$y > [$north yMin]} {
-    set options [list [list $x $spine_top]]
-  } else {
-    set options [list [list $x $spine_bottom]]
+  if {$y < [$die yMin] + $mouth || $y > [$die yMax] - $mouth} {
+    set over 0
+    foreach part {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7} {
+      set part_box [[$block findInst $part] getBBox]
+      if {$x >= [$part_box xMin] && $x <= [$part_box xMax] && $y >= [$part_box yMin] && $y <= [$part_box yMax]} {
+        set over 1
+      }
+    }
+    if {!$over} continue
   }
-  lappend options [list $west_zone $y] [list $east_zone $y]
-  set best [lindex [lsort -integer -index 2 [lmap option $options {
-    lassign $option to_x to_y
-    list $to_x $to_y [expr {abs($to_x - $x) + abs($to_y - $y)}]
-  }]] 0]
-  lassign $best to_x to_y
-  $inst setLocation [expr {$to_x - [$master getWidth] / 2}] [expr {$to_y - [$master getHeight] / 2}]
+
+  set to_y [expr {$y > [$north yMin] ? $spine_top : $spine_bottom}]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$to_y - [$master getHeight] / 2}]
   incr moved
 }
 

@@ -40,8 +40,8 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Snake order in 10 um bands of height, ending near (x, y)
-proc chain_order {flops x y} {
+# Snake order in 10 um bands of height
+proc snake_order {flops} {
   set band [ord::microns_to_dbu 10.0]
   set rows [dict create]
   foreach flop $flops {
@@ -58,6 +58,39 @@ proc chain_order {flops x y} {
     lappend order {*}[lmap item $row {lindex $item 0}]
     set east [expr {!$east}]
   }
+  return $order
+}
+
+# Chain order ending near (x, y). Flops behind one clock net are kept
+# together, because the tree clocks different gated branches up to about
+# 40 ps apart, and a shift hop between them then needs hold buffers. With
+# flops in plain location order, hold repair after the tree inserted 14,453
+# buffers, mostly on shift paths (run 029). The groups follow each other in
+# snake order of their centres.
+proc chain_order {flops x y} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set band [ord::microns_to_dbu 10.0]
+  set keyed {}
+  dict for {net members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      lassign [centre $flop] fx fy
+      incr sum_x $fx
+      incr sum_y $fy
+    }
+    set cx [expr {$sum_x / [llength $members]}]
+    set row [expr {$sum_y / [llength $members] / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$cx : $cx}] $members]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order {*}[snake_order [lindex $entry 2]]
+  }
+
   lassign [centre [lindex $order 0]] x0 y0
   lassign [centre [lindex $order end]] x1 y1
   if {abs($x0 - $x) + abs($y0 - $y) < abs($x1 - $x) + abs($y1 - $y)} {

@@ -1,0 +1,29 @@
+# ============================================================================
+# post_global_route.tcl : hold on port paths that repair leaves
+# ============================================================================
+
+# repair_timing leaves some port paths short of hold (RSZ-0064), such as
+# rst_n to its pin register, whose clock arrives about 27 ps after the
+# register that the port delays refer to (run 029). Each endpoint under 3 ps
+# at the fast corner gets one buffer in front of it per 10 ps missing.
+estimate_parasitics -global_routing
+global_route -start_incremental
+
+set index 0
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100 -slack_max 3.0] {
+  set pin   [get_property $path endpoint]
+  set slack [get_property $path slack]
+  set count [expr {int(ceil((3.0 - $slack) / 10.0))}]
+  puts [format "post_global_route: hold %s %.1f ps, %d buffers" [get_full_name $pin] $slack $count]
+  for {set n 0} {$n < $count} {incr n} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name hold_port_$index -net_name hold_port_net_$index
+    incr index
+  }
+}
+
+detailed_placement
+global_route -end_incremental -resistance_aware
+estimate_parasitics -global_routing
+report_worst_slack -min
+write_guides $::env(RESULTS_DIR)/route.guide
