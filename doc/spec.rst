@@ -702,36 +702,45 @@ scan ports are declared and scan_out is tied to 0.
 
 The partition outline follows from its cell and macro area at 46%
 utilization, as an upright 1.5:1 rectangle. The plan estimated 24,000 cells
-of about 0.14 um2. The outline was fixed from the first synthesis, as derived
-below.
+of about 0.14 um2. The outline was first fixed from the first synthesis and
+was enlarged after the merge unit of section 13.1 (run 029) added about 10%
+of standard cells, which filled the first outline to 49.1%. The table gives
+both derivations.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 33 33
 
    * - Item
-     - Value
-   * - standard cells, first synthesis
+     - First synthesis
+     - Run 029 synthesis
+   * - standard cells
      - 3,644 um2
+     - 4,348 um2
    * - four banks and the coarse store
      - 6,586 um2
+     - 6,586 um2
    * - core at 46%
-     - 10,230 / 0.46 = 22,240 um2
+     - 22,240 um2
+     - 23,770 um2
    * - core at 1.5:1
      - 121.824 x 182.790 um (2,256 sites by 677 rows)
+     - 126.144 x 189.000 um (2,336 sites by 700 rows)
    * - die with 1.08 um margin
      - 123.984 x 184.950 um
+     - 128.304 x 191.160 um
 
-The synthesized partition has 29,636 cells, and 29,097 after placement in
-run 005, of which 4,129 are flops and 124 are clock gates. This is more than
-the hand-off sheet's estimate of 24,000. Utilization is 46% at floorplan and
-48% after placement.
+The present outline is the second. Runs up to 030 used the first. The
+synthesized partition of run 029 has 32,714 cells, more than the hand-off
+sheet's estimate of 24,000 (run 005 had 29,636, of which 4,129 flops and 124
+clock gates).
 
 The macro pins all lie on the west edge on M4. The four banks stand in two
 columns of two, 93.6 um high, with their pin edges facing a central channel.
 The right column stands in R0 and the left column is mirrored (MY). The
 columns stand against the west and east core edges, so the channel is the
-core width less two bank widths, 121.824 - 2 x 33.25 = 55.3 um. The plan
+core width less two bank widths, 126.144 - 2 x 33.25 = 59.6 um (55.3 um in
+the first outline). The plan
 assumed 45 um for a 120 um core with keep-outs between the columns and the
 edges, and the wider channel gives the compare lanes and the merge unit more
 room. The compare lanes sit beside each bank's pins and the merge unit at the
@@ -756,7 +765,7 @@ across the channel, 3.2 um clear of both pin edges.
 The partitions stand in two rows of four on either side of a horizontal
 spine. Column j holds u_part<j> north of the spine in R0 and u_part<j+4> south
 of it mirrored (MX), so both rows face the spine with their pin edges. The
-outline is derived below from the partition die of 123.984 x 184.950 um, with
+outline is derived below from the partition die of 128.304 x 191.160 um, with
 1.08 um from die to core on each side. Partition origins lie on a 0.432 um
 grid common to the sites and the M5 tracks of the partition pins.
 
@@ -767,12 +776,12 @@ grid common to the sites and the M5 tracks of the partition pins.
    * - Item
      - Size
    * - width
-     - 2 x 1.08 + 25.272 (west zone) + 4 x 123.984 + 3 x 10.368 (channels)
-       + 25.002 (east zone) = 579.474 um
+     - 2 x 1.08 + 25.272 (west zone) + 4 x 128.304 + 3 x 10.368 (channels)
+       + 25.002 (east zone) = 596.754 um
    * - height
-     - 2 x 1.08 + 2 x 184.950 + 40.230 (spine) = 412.290 um
+     - 2 x 1.08 + 2 x 191.160 + 40.230 (spine) = 424.710 um
    * - aspect
-     - 579.474 / 412.290 = 1.41
+     - 596.754 / 424.710 = 1.41
 
 The west end zone holds the primitive capture, the early test, the super-tile
 maxima, the walker and the request fan-out. The east end zone holds the

@@ -51,11 +51,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# First synthesis: 3,644 um2 of cells and 6,586 um2 of macros (four 64x256
-# banks and the 128x64 store). At 46% that needs 22,240 um2 of core, here
-# 121.824 x 182.790 um (2,256 sites by 677 rows, 1.5:1 upright).
-export DIE_AREA            = 0 0 123.984 184.950
-export CORE_AREA           = 1.08 1.08 122.904 183.870
+# Synthesis with the split merge unit (run 029): 4,350 um2 of cells and
+# 6,586 um2 of macros. At 46% that needs 23,770 um2 of core, here
+# 126.144 x 189.000 um (2,336 sites by 700 rows, 1.5:1 upright). The first
+# synthesis (3,644 um2 of cells) had 121.824 x 182.790 um, which the merge
+# unit of run 029 filled to 49.1%.
+export DIE_AREA            = 0 0 128.304 191.160
+export CORE_AREA           = 1.08 1.08 127.224 190.080
 export MAX_ROUTING_LAYER   = M6
 export MACRO_PLACEMENT_TCL = $(PART_FLOW)/macro_place.tcl
 export MACRO_PLACE_HALO    = 2 2

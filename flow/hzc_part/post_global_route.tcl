@@ -9,12 +9,18 @@
 estimate_parasitics -global_routing
 global_route -start_incremental
 
-set index 0
+# The paths are read out first, since inserting a buffer frees them
+set misses {}
 foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100 -slack_max 3.0] {
-  set pin   [get_property $path endpoint]
-  set slack [get_property $path slack]
+  lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+
+set index 0
+foreach miss $misses {
+  lassign $miss name slack
+  set pin   [get_pins $name]
   set count [expr {int(ceil((3.0 - $slack) / 10.0))}]
-  puts [format "post_global_route: hold %s %.1f ps, %d buffers" [get_full_name $pin] $slack $count]
+  puts [format "post_global_route: hold %s %.1f ps, %d buffers" $name $slack $count]
   for {set n 0} {$n < $count} {incr n} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
       -buffer_name hold_port_$index -net_name hold_port_net_$index

@@ -10,17 +10,18 @@ walker, the update router, the result collector and the register file. The
 partition, hzc_part, holds a quarter of one eye's depth store in four 64x256
 banks and one 128x64 coarse store, and is placed eight times.
 
-![Routed partition, run 021](runs/hzc_part_final.png)
+![Routed partition, run 029](runs/hzc_part_final.png)
 
 The design is **not signed off**. The partition (picture above) is routed
-to GDS with no routing violation and has had one whole sign-off run
-(run 021), which fails on slack, electrical checks and gate-level reset
-behaviour. The top is placed, its tree is built against the routed
-partition's views and it is globally routed (run 025), but it is not
-detail-routed. Its global routing cleared overflow only after 30 extra
-iterations, most of it on clock nets whose buffers sit in the channels
-(run 027), and its tree's flop arrivals spread over 291 ps. The RTL is not
-frozen.
+to GDS with no routing violation, and its latest whole sign-off run
+(run 029) misses setup by 11.9 ps and hold by 14.3 ps on three endpoints
+each, and the slew limit on 11 pins, most on the SRAM clock trunk. Every
+other check of the partition passes, gate-level simulation included. The
+merge unit grew by about 10% for the ECO 1 reserve, so the partition
+outline was enlarged to keep 46% utilization (specification, section 10.1);
+the routed runs used the earlier outline. The top has reached its clock tree
+on the earlier outline (run 030) but has not been detail-routed, and it has
+no GDS or sign-off run. The RTL is not frozen.
 
 ## Targets and measured results
 
@@ -38,24 +39,23 @@ typical-only views and are estimates.
 | Steps per 1000 cycles, all update links busy | reported | 259.7 | top bench, workload |
 | Partition tests per 1000 cycles, no updates | at least 990 | 998 | partition bench, throughput |
 | Coverage, lines and branches | at least 90% | 100% and 100% (partition), 100% and 100% (top, scan reset arm excluded) | signoff coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 and 19 of 20 (partition), 30 and 18 of 20 (top) | signoff mutants |
-| Partition setup at SS, routed | no violation | -176.6 ps, 100 endpoints | sign-off run, run 021 |
-| Partition hold at SS and FF, routed | no violation | -3.1 ps (SS), -10.5 ps (FF), shift paths in the merge unit and SRAM inputs | sign-off run, run 021 |
-| Partition slew at SS | within the library limit | 126 pins over 320 ps, worst 690 ps | sign-off run, run 021 |
-| Partition DRC, LVS, IR (own level) | clean, within 1% | pass, pass, pass | sign-off run, run 021 |
-| Partition setup after global routing, repaired | no violation | +5.1 ps beyond the 5 ps margin, not yet routed | run 026 |
-| SRAM clock ahead of the flops' mean | about 50 ps | 55 to 66 ps (banks), 86 ps (coarse store) | run 020 |
-| Top setup at SS after placement | worst slack at least -47 ps | -288.4 ps, three endpoints on one counter's carry | run 024 |
-| Top setup at SS after its tree | no violation | -225.6 ps, nine endpoints | run 025 |
-| Top hold, tree stage | no violation | not repaired; flop arrivals spread 899.8 to 1190.9 ps | runs 024, 025 |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass on both levels; survivors listed under open items | signoff mutants |
+| Partition setup at SS, routed | no violation | -11.9 ps, 3 endpoints (merged word to the coarse maximum tree) | sign-off run, run 029 |
+| Partition hold at SS and FF, routed | no violation | -8.4 ps (SS), -14.3 ps (FF), rst_n to its pin register | sign-off run, run 029 |
+| Partition slew at SS | within the library limit | 11 pins over 320 ps, worst 366 ps on the SRAM clock trunk | sign-off run, run 029 |
+| Partition DRC, LVS, IR (own level), gate-level simulation | clean, within 1%, pass | pass, pass, pass, pass | sign-off run, run 029 |
+| Partition port-register skew | within the command's limit | 14.0 ps (at most 46.9) | sign-off run, run 029 |
+| SRAM clock ahead of the flops' mean | about 50 ps | 57 to 68 ps (banks), 88 ps (coarse store) | run 029 |
+| Top setup at SS after placement | worst slack at least -47 ps | -219.0 ps on one count segment whose bits landed in two die corners | run 030 |
+| Top setup and hold at SS and FF after its tree | no violation | setup -379.9 ps (same count), hold -4.9 ps after 3,696 hold buffers | run 030 |
 | Top setup and hold, SS and FF, routed | no violation | not measured, top not detail-routed | |
-| Partition utilization at floorplan | 46% | 47.5% | floorplan check, run 026 |
-| Partition outline | 1.5:1 | 123.984 x 184.950 um die | floorplan check |
-| Top outline | about 1.4:1, channels at most 12 um | 579.5 x 412.3 um die, 10.4 um channels | run 025 |
-| SLVT share | at most 32% of cells | 11.8% (partition, routed), 9.3% (top, placed) | own check |
-| ECO 1 reserve | at least 150 ps at SS | -158.4 ps on the worst field's write select with the ECO gate; bank read +54.8 ps and loop +242.5 ps through the compare | make eco1-reserve, run 021 |
-| Static IR drop, partition plus top | at most 3% | 2.34% VDD, 2.14% VSS (top 1.58% and 1.62%, partition 0.76% and 0.52%), placed, default activity, 50 um bump array | own check, run 023 |
-| Port budgets 610, 420, 375 ps and 5 ns | met at sign-off | partition outputs +96.7 ps, port-register skew 30.5 ps (at most 46.9); top not timed routed | sign-off run, run 021 |
+| Partition utilization at floorplan | 46% | 49.1% on the first outline (run 029), which the outline now corrects | floorplan check |
+| Partition outline | 1.5:1 | 128.304 x 191.160 um die (runs up to 030: 123.984 x 184.950 um) | specification, section 10.1 |
+| Top outline | about 1.4:1, channels at most 12 um | 596.754 x 424.710 um die (1.41), 10.4 um channels | specification, section 10.2 |
+| SLVT share | at most 32% of cells | 9.1% (partition, placed), 9.3% (top, placed, run 024) | own check |
+| ECO 1 reserve | at least 150 ps at SS | -74.7 ps on the worst field's write select with the ECO gate; bank read +122.2 ps and loop +192.9 ps through the compare | make eco1-reserve, run 029 |
+| Static IR drop, partition plus top | at most 3% | 2.34% VDD, 2.14% VSS (top 1.58% and 1.62%, partition 0.76% and 0.52%), placed, default activity, 50 um bump array, first outline | own check, run 023 |
+| Port budgets 610, 420, 375 ps and 5 ns | met at sign-off | partition port budgets pass (run 029); top not timed routed | sign-off run, run 029 |
 
 ## Tools
 
