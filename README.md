@@ -105,37 +105,28 @@ the bench cases, `make model` runs the Murphi models, and `part-STAGE` and
 
 ## Open items
 
-- Partition timing (run 021): routed setup -176.6 ps and slew up to 690 ps
-  on nets of about 125 um that global routing left on M2 and M3, with no
-  repair after global routing. Global routing now assigns layers by
-  resistance and timing is repaired on its parasitics; run 026 reached
-  +5.1 ps with that at global routing, but has not been routed. Hold misses
-  by up to 10.5 ps at FF on shift paths in the merge unit and by 8.2 ps at
-  SRAM inputs.
-- Partition gate-level reset (run 021): with the flops started at one the
-  credit and valid outputs were still high at the second low edge of rst_n.
-  The RTL now clears them on the pin (passes from ones and random starts in
-  RTL simulation); the gate-level run on a new netlist is still to come.
-  A placement with it showed hold at the rst_n pin register (-35.5 ps after
-  the tree), to be checked after repair at global routing.
-  The scan_out ports now get their own buffers (run 026).
-- ECO 1 reserve: -158.4 ps on the routed partition against 150 ps. The
-  compare arrives too close to the write select's required time, and the
-  selects of some fields carry up to 12.7 fF. This needs a change to the
-  merge unit before the RTL freeze.
-- Top clock tree: the top's flops receive the clock between 899.8 and
-  1190.9 ps (run 025). Hold repair ran out of buffers at 14,549 (run 024),
-  so the flow repairs setup only at the top. The late groups are the
-  update link flops at the south pins and the counters. Delaying the early
-  leaves made hold worse (run 027).
-- Top routing: global routing needed 30 extra iterations to clear overflow
-  in the spine and over the partitions, and repair after it stalled
-  (run 025). A 60 um spine did not help (run 027); the worst overflow is on
-  clock nets whose buffers were legalized into the channels halfway up the
-  partitions, so those nets cross a partition where no horizontal layer is
-  free. Buffers are to be kept out of the channels away from the spine.
-- Top placement: one counter's segments still land apart (-288.4 ps on a
-  carry, run 024).
+- Partition timing (run 029): setup misses by 11.9 ps on three paths from
+  the merged-word register into the coarse maximum tree, hold by 14.3 ps at
+  FF from rst_n to its pin register, and 11 pins exceed the slew limit,
+  most on the SRAM clock trunk. The flow now splits the trunk at the centre
+  of the SRAMs, buffers port paths that repair leaves short of hold after
+  global routing, and repairs setup with a 15 ps margin; run 031 takes
+  these through routing on the first outline.
+- The partition outline changed for the larger merge unit (run 032), so no
+  routed partition or top exists on the present outline, and the partition
+  views, the top and the IR figures are to be rebuilt on it.
+- ECO 1 reserve: -74.7 ps on the routed partition against 150 ps (run 029),
+  after the merge unit change (-158.4 ps before). The bank-read path keeps
+  +122.2 ps, also under 150 ps.
+- Top placement: one event count drifts apart in global placement (-219.0 ps
+  after placement, run 030). A placement region for the counters stopped
+  global placement.
+- Top tree: the partitions and the late clock gates now get taps (run 030).
+  Hold repair needed 3,696 buffers and left -4.9 ps.
+- Top routing: the overflow of runs 025 and 030 came from link-register and
+  counter nets that the placement clean-up had moved to the end zones, where
+  they ran along a partition row with no horizontal layer free. The clean-up
+  is fixed, but no top placement since has been routed.
 - No GDS or sign-off run of the top exists, so flat timing, the scan shift
   check and the four-state check have not run on routed netlists, and the
   RTL is not frozen.
@@ -146,7 +137,10 @@ the bench cases, `make model` runs the Murphi models, and `part-STAGE` and
   no more than about 9 ns after rst_core_n at power-up.
 - Surviving mutants judged equivalent under the specification: a line
   buffer valid bit stuck at 1 on a test hit, a dirty bit stuck at 1 in the
-  miss sequence, and a bank's SRAM enable reset value.
+  miss sequence (extra store cycles after reset only), the coarse store's
+  test serve stuck at 1 (unused extra reads), and a bank's SRAM enable reset
+  value. The top case top_lower_fields covers each field and word source
+  with two of the compare's eight bit groups, not all eight.
 - Measured partition throughput with updates (710 tests per 1000 cycles with
   355 updates) is higher than the specification's coarse-store bound allows;
   the difference is not explained yet.
@@ -154,9 +148,9 @@ the bench cases, `make model` runs the Murphi models, and `part-STAGE` and
   Verilator. An Icarus run of one earlier top netlist gave two unknown bits
   at the head of chain 15's output where Verilator passes; it is not
   explained.
-- The top bench's runs take 44 s in all, over the 40 s at which the sign-off
-  command notes that gate-level and mutant runs slow down.
+- The top bench's runs take about 58 s in all, over the 40 s at which the
+  sign-off command notes that gate-level and mutant runs slow down.
 - Top cell count (51,415 after synthesis) is above the plan's 15,000
-  (storage at the chosen depths).
+  (storage at the chosen depths), and the partition's 32,714 above 24,000.
 - Misses stand in signoff/pending with their figures. ECO 1, ECO 2 and the
   release are not started.
