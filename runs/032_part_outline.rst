@@ -30,3 +30,14 @@ end zones, the 10.368 um channels and the 40.230 um spine, and the bump
 sources were generated again from its power grid (96 bumps of each rail,
 864 source points each). Partition runs 029 and 031 and top run 030 used the
 first outline, and none of the layouts was rebuilt on the new one.
+
+The top was then placed on the new outline with the views of the placed
+partition (estimates) and the changed clean-up, which moved 776 cells to the
+spine and left the port cells in the channel mouths. Setup after placement
+misses only on event counters, by up to -607.8 ps::
+
+    u_core_regs.g_counter[0].count[23]$_SDFF_PN0_/D   880.81  1488.62  -607.80 (VIOLATED)
+
+so the drift of the counts (run 030) remains the one placement problem of
+the top. No tree was built on this placement, since the placed partition's
+views carry no clock tree arcs.

@@ -30,3 +30,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 029,hzc_part,gds,-11.9,-23.4,-14.3,0,0,4679,"from synthesis with the split merge unit, resistance-aware global routing and repair after it: routed in 7 iterations (1 h 29 min); sign-off open on 3 setup and 3 hold endpoints and 11 slew pins (SRAM clock trunk); gatesim passes"
 030,hzc_top,clock tree,-379.9,,-4.9,,,,"taps for partitions and late gates: hold repair 3,696 buffers (14,453 before scan chains kept clock nets together); overflow over the partitions traced to the placement clean-up moving link registers to the end zones; one count drifted to the die corners (-219.0 ps placed)"
 032,hzc_part,place,,,,,,,"outline 128.304 x 191.160 um for the split merge unit: 45.9% at floorplan (49.1% in the first outline), floorplan check passes; top floorplan on the new outline and its bump sources"
+032,hzc_top,place,-607.8,,,,,,"new outline, placed partition views: setup misses only on event counters whose segments drift apart; 776 cells moved to the spine, port cells kept in the channel mouths"
