@@ -46,7 +46,7 @@ typical-only views and are estimates.
 | Partition DRC, LVS, IR (own level), gate-level simulation | clean, within 1%, pass | pass, pass, pass, pass | sign-off run, run 029 |
 | Partition port-register skew | within the command's limit | 14.0 ps (at most 46.9) | sign-off run, run 029 |
 | SRAM clock ahead of the flops' mean | about 50 ps | 57 to 68 ps (banks), 88 ps (coarse store) | run 029 |
-| Top setup at SS after placement | worst slack at least -47 ps | -219.0 ps on one count segment whose bits landed in two die corners | run 030 |
+| Top setup at SS after placement | worst slack at least -47 ps | -607.8 ps, only on event counters whose segments drift apart (run 030 on the first outline: -219.0 ps) | run 032 |
 | Top setup and hold at SS and FF after its tree | no violation | setup -379.9 ps (same count), hold -4.9 ps after 3,696 hold buffers | run 030 |
 | Top setup and hold, SS and FF, routed | no violation | not measured, top not detail-routed | |
 | Partition utilization at floorplan | 46% | 49.1% on the first outline (run 029), which the outline now corrects | floorplan check |
