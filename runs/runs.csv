@@ -31,3 +31,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 030,hzc_top,clock tree,-379.9,,-4.9,,,,"taps for partitions and late gates: hold repair 3,696 buffers (14,453 before scan chains kept clock nets together); overflow over the partitions traced to the placement clean-up moving link registers to the end zones; one count drifted to the die corners (-219.0 ps placed)"
 032,hzc_part,place,,,,,,,"outline 128.304 x 191.160 um for the split merge unit: 45.9% at floorplan (49.1% in the first outline), floorplan check passes; top floorplan on the new outline and its bump sources"
 032,hzc_top,place,-607.8,,,,,,"new outline, placed partition views: setup misses only on event counters whose segments drift apart; 776 cells moved to the spine, port cells kept in the channel mouths"
+033,hzc_part,gds,-3.7,-13.3,-3.8,0,0,4681,"run 032 placement on the 46% outline with the SRAM centre buffer, setup margin 15 ps and port hold buffers after global routing: routed in 5 iterations (1 h 27 min); sign-off open on 5 setup endpoints (rst_n behind a port hold buffer), 2 hold endpoints (scan_in[1]) and 36 slew pins up to 16 ps over"

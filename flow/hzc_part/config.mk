@@ -75,6 +75,11 @@ export POST_GLOBAL_PLACE_TCL  = $(PART_FLOW)/global_place.tcl
 export POST_RESIZE_TCL        = $(COMMON_FLOW)/repair_timing.tcl
 export TNS_END_PERCENT        = 100
 
+# Slew is repaired 10% inside the limit in every stage. The extracted wires
+# put 36 pins up to 16 ps over 320 ps that the last repair, on global-route
+# parasitics, had left inside it (run 033).
+export SLEW_MARGIN            = 10
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -10,17 +10,22 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 
 # The paths are read out first, since inserting a buffer frees them
+# An endpoint takes buffers only while its setup slack at SS keeps 60 ps per
+# buffer. rst_n to upd_credit had about 42 ps without its buffer, which takes
+# 46 ps at SS, and missed setup by 3.7 ps at sign-off (run 033).
 set misses {}
 foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100 -slack_max 3.0] {
-  lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  set endpoint [get_property $path endpoint]
+  set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint] 0] slack]
+  lappend misses [list [get_full_name $endpoint] [get_property $path slack] $setup]
 }
 
 set index 0
 foreach miss $misses {
-  lassign $miss name slack
+  lassign $miss name slack setup
   set pin   [get_pins $name]
-  set count [expr {int(ceil((3.0 - $slack) / 10.0))}]
-  puts [format "post_global_route: hold %s %.1f ps, %d buffers" $name $slack $count]
+  set count [expr {min(int(ceil((3.0 - $slack) / 10.0)), int($setup / 60.0))}]
+  puts [format "post_global_route: hold %s %.1f ps, setup %.1f ps, %d buffers" $name $slack $setup $count]
   for {set n 0} {$n < $count} {incr n} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
       -buffer_name hold_port_$index -net_name hold_port_net_$index
