@@ -269,47 +269,158 @@ proc gate_taps {buffer_master min_sinks min_late_ps ports lead_ps corner} {
   }
 }
 
-# Each partition gets a tap beside its clock pin. Three rounds correct the
-# estimate by the error measured.
-proc partition_clock_attach {buffer_master insertion_ps corner} {
+# Candidate tree net for a tap, the latest whose estimated arrival at the
+# pin is no later than wanted, with that estimate. Beyond 150 um only when
+# no nearer net is early enough.
+proc tap_early_candidate {candidates want x y {reach 150}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_estimate -1e9
+  set earliest ""
+  set earliest_estimate 1e9
+  foreach candidate $candidates {
+    lassign $candidate net arrival cx cy
+    set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+    if {$distance > $reach} continue
+    set estimate [expr {$arrival + 30.0 + 0.3 * $distance}]
+    if {$estimate <= $want && $estimate > $best_estimate} {
+      set best $net
+      set best_estimate $estimate
+    }
+    if {$estimate < $earliest_estimate} {
+      set earliest $net
+      set earliest_estimate $estimate
+    }
+  }
+  if {$best eq "" && $reach < 250} {
+    return [tap_early_candidate $candidates $want $x $y 250]
+  }
+  if {$best eq ""} {
+    set best $earliest
+    set best_estimate $earliest_estimate
+  }
+  if {$best eq ""} {
+    utl::error FLW 972 "No tree net within 150 um of a partition clock pin."
+  }
+  return [list $best $best_estimate]
+}
+
+# Tap of a partition, fed from the source net through count delay buffers
+proc partition_tap_feed {name tap_master pad_master source count x y} {
+  set block [ord::get_db_block]
+  set pin [[$block findInst $name] findITerm clk_core]
+
+  set tap [$block findInst ${name}_tap]
+  if {$tap eq "NULL"} {
+    set tap [odb::dbInst_create $block $tap_master ${name}_tap]
+    set net [odb::dbNet_create $block ${name}_tap]
+    $net setSigType CLOCK
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    [$tap findITerm Y] connect $net
+    $pin disconnect
+    $pin connect $net
+  }
+  [$tap findITerm A] disconnect
+
+  # earlier delay buffers
+  for {set index 0} {[set pad [$block findInst ${name}_pad_$index]] ne "NULL"} {incr index} {
+    set net [[$pad findITerm Y] getNet]
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+  }
+
+  set feed $source
+  for {set index 0} {$index < $count} {incr index} {
+    set pad [odb::dbInst_create $block $pad_master ${name}_pad_$index]
+    set net [odb::dbNet_create $block ${name}_pad_$index]
+    $net setSigType CLOCK
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect $feed
+    [$pad findITerm Y] connect $net
+    set feed $net
+  }
+  [$tap findITerm A] connect $feed
+}
+
+# Each partition gets a tap beside its clock pin, fed from the latest tree
+# net that is early enough and then through delay buffers. The tree nets
+# give arrivals in steps of up to 240 ps (run 033), which a tap alone could
+# not meet. Four rounds correct the number of delay buffers by the error
+# measured, and each partition ends on its best round.
+proc partition_clock_attach {buffer_master pad_master insertion_ps corner} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
+  set pad [[ord::get_db] findMaster $pad_master]
   set candidates [tap_candidates]
+  set pad_ps 25.0
 
   set mean [mean_clock_arrival core $corner]
   set target [expr {$mean - $insertion_ps}]
   puts [format "partition_clock: flop mean %.1f ps, partition insertion %.1f ps, pin target %.1f ps" \
     $mean $insertion_ps $target]
 
-  set correction [dict create]
+  # first source and delay buffers from the estimate
+  set setting [dict create]
   foreach inst [partition_instances] {
-    dict set correction [$inst getName] 0.0
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      set y [expr {[$box yMin] - 2 * [$master getHeight]}]
+    } else {
+      set y [expr {[$box yMax] + [$master getHeight]}]
+    }
+    lassign [[$inst findITerm clk_core] getAvgXY] found x
+    lassign [tap_early_candidate $candidates $target $x $y] source estimate
+    set count [expr {max(0, int(round(($target - $estimate) / $pad_ps)))}]
+    dict set setting $name [list $source $count $x $y $estimate]
   }
 
-  for {set round 0} {$round < 3} {incr round} {
-    foreach inst [partition_instances] {
-      set name [$inst getName]
-      set pin [$inst findITerm clk_core]
-      lassign [$pin getAvgXY] found px py
-      set box [$inst getBBox]
-      if {[$inst getOrient] eq "R0"} {
-        set y [expr {[$box yMin] - 2 * [$master getHeight]}]
-      } else {
-        set y [expr {[$box yMax] + [$master getHeight]}]
-      }
-      tap_connect $pin $name $master [expr {$target - [dict get $correction $name]}] $candidates $px $y
+  set best [dict create]
+  for {set round 0} {$round < 4} {incr round} {
+    dict for {name entry} $setting {
+      lassign $entry source count x y estimate
+      partition_tap_feed $name $master $pad $source $count $x $y
     }
-
     global_connect
     detailed_placement
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    foreach inst [partition_instances] {
-      set name [$inst getName]
+
+    dict for {name entry} $setting {
+      lassign $entry source count x y estimate
       set arrival [late_rise_arrival $name/clk_core]
       set error [expr {$arrival - $target}]
-      dict set correction $name [expr {[dict get $correction $name] + $error}]
-      puts [format "partition_clock: round %d %s/clk_core %.1f ps (%+.1f ps)" $round $name $arrival $error]
+      puts [format "partition_clock: round %d %s/clk_core %.1f ps (%+.1f ps), %d delay buffers" \
+        $round $name $arrival $error $count]
+      if {![dict exists $best $name] || abs($error) < [lindex [dict get $best $name] 0]} {
+        dict set best $name [list [expr {abs($error)}] $source $count]
+      }
+
+      # late with no delay buffer left: an earlier net
+      set count [expr {$count - int(round($error / $pad_ps))}]
+      if {$count < 0} {
+        set want [expr {$estimate + $count * $pad_ps - 1.0}]
+        lassign [tap_early_candidate $candidates $want $x $y] source estimate
+        set count 0
+      }
+      dict set setting $name [list $source $count $x $y $estimate]
     }
+  }
+
+  dict for {name entry} $setting {
+    lassign $entry source count x y estimate
+    lassign [dict get $best $name] error best_source best_count
+    partition_tap_feed $name $master $pad $best_source $best_count $x $y
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach inst [partition_instances] {
+    set name [$inst getName]
+    set arrival [late_rise_arrival $name/clk_core]
+    puts [format "partition_clock: final %s/clk_core %.1f ps (%+.1f ps)" $name $arrival [expr {$arrival - $target}]]
   }
 }

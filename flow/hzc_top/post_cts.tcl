@@ -10,7 +10,7 @@ channel_blockages_remove
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
 gate_taps BUFx12f_ASAP7_75t_L 32 40.0 {prim_data* prim_valid} 40.0 slow
-partition_clock_attach BUFx12f_ASAP7_75t_L \
+partition_clock_attach BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_R \
   [view_insertion_ps $::env(PART_VIEWS)/hzc_part_slow.lib] slow
 
 # Port budgets now count from the built tree
