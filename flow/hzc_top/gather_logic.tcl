@@ -107,13 +107,15 @@ proc gather_group {label pattern} {
   set anchor_x [expr {$sum_x / $count}]
   set anchor_y [expr {$sum_y / $count}]
 
-  # Square block at half density, in name order so that a segment stays whole
+  # Square block at 30% density, in name order so that a segment stays
+  # whole. At 50% the blocks and the spine's through wires overflowed global
+  # routing there (run 034).
   set area 0
   dict for {name inst} $members {
     set master [$inst getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
-  set side  [expr {sqrt($area / 0.5)}]
+  set side  [expr {sqrt($area / 0.3)}]
 
   # The block stays inside the spine
   set north [[$block findInst u_part0] getBBox]
