@@ -136,6 +136,13 @@ top-final-report: $(TOP_RESULTS)/6_final.odb $(TOP_PROJECT)/flow/common/report_f
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/report_final.tcl \
 	  RUN_LOG_NAME_STEM=6_report_final FINAL_IMAGE=$(TOP_PROJECT)/runs/hzc_top_final.png
 
+# One global route that keeps its overflow and skips repair, for a first
+# detailed route of a congested top (run 034). The stock step stops on it.
+.PHONY: top-grt-congested
+top-grt-congested: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/hzc_top/global_route_congested.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt_congested
+
 # Single ORFS steps on the top, for reruns from a saved stage
 .PHONY: top-steps
 top-steps:
