@@ -10,18 +10,16 @@ walker, the update router, the result collector and the register file. The
 partition, hzc_part, holds a quarter of one eye's depth store in four 64x256
 banks and one 128x64 coarse store, and is placed eight times.
 
-![Routed partition, run 029](runs/hzc_part_final.png)
+![Routed partition, run 033](runs/hzc_part_final.png)
 
 The design is **not signed off**. The partition (picture above) is routed
-to GDS with no routing violation, and its latest whole sign-off run
-(run 029) misses setup by 11.9 ps and hold by 14.3 ps on three endpoints
-each, and the slew limit on 11 pins, most on the SRAM clock trunk. Every
-other check of the partition passes, gate-level simulation included. The
-merge unit grew by about 10% for the ECO 1 reserve, so the partition
-outline was enlarged to keep 46% utilization (specification, section 10.1);
-the routed runs used the earlier outline. The top has reached its clock tree
-on the earlier outline (run 030) but has not been detail-routed, and it has
-no GDS or sign-off run. The RTL is not frozen.
+to GDS on its 46% outline with no routing violation (run 033). Its whole
+sign-off run misses setup by 3.7 ps on five endpoints, hold by 3.8 ps on
+two, and the slew limit on 36 pins by up to 16 ps, and passes every other
+check, gate-level simulation, DRC and LVS included. The top is placed with
+setup met to within 0.9 ps and has its clock tree (run 034), but global
+routing leaves overflow on M6 at the centre of the spine, and the top has
+no whole sign-off run. The RTL is not frozen.
 
 ## Targets and measured results
 
@@ -40,22 +38,22 @@ typical-only views and are estimates.
 | Partition tests per 1000 cycles, no updates | at least 990 | 998 | partition bench, throughput |
 | Coverage, lines and branches | at least 90% | 100% and 100% (partition), 100% and 100% (top, scan reset arm excluded) | signoff coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass on both levels; survivors listed under open items | signoff mutants |
-| Partition setup at SS, routed | no violation | -11.9 ps, 3 endpoints (merged word to the coarse maximum tree) | sign-off run, run 029 |
-| Partition hold at SS and FF, routed | no violation | -8.4 ps (SS), -14.3 ps (FF), rst_n to its pin register | sign-off run, run 029 |
-| Partition slew at SS | within the library limit | 11 pins over 320 ps, worst 366 ps on the SRAM clock trunk | sign-off run, run 029 |
-| Partition DRC, LVS, IR (own level), gate-level simulation | clean, within 1%, pass | pass, pass, pass, pass | sign-off run, run 029 |
-| Partition port-register skew | within the command's limit | 14.0 ps (at most 46.9) | sign-off run, run 029 |
-| SRAM clock ahead of the flops' mean | about 50 ps | 57 to 68 ps (banks), 88 ps (coarse store) | run 029 |
-| Top setup at SS after placement | worst slack at least -47 ps | -607.8 ps, only on event counters whose segments drift apart (run 030 on the first outline: -219.0 ps) | run 032 |
-| Top setup and hold at SS and FF after its tree | no violation | setup -379.9 ps (same count), hold -4.9 ps after 3,696 hold buffers | run 030 |
+| Partition setup at SS, routed | no violation | -3.7 ps, 5 endpoints (rst_n behind port hold buffers, bank-0 forward to response, merged word to the coarse maximum tree) | sign-off run, run 033 |
+| Partition hold at SS and FF, routed | no violation | +20.9 ps (SS), -3.8 ps (FF), scan_in[1] to a scan input, and req_valid to its pin register | sign-off run, run 033 |
+| Partition slew at SS | within the library limit | 36 pins over 320 ps, worst 336 ps on data nets (SRAM clock trunk now within) | sign-off run, run 033 |
+| Partition DRC, LVS, IR (own level), gate-level simulation | clean, within 1%, pass | pass, pass, pass, pass | sign-off run, run 033 |
+| Partition port-register skew | within the command's limit | 33.8 ps (at most 46.9) | sign-off run, run 033 |
+| SRAM clock ahead of the flops' mean | about 50 ps | 76 to 89 ps, with the buffer at the SRAMs' centre | run 033 |
+| Top setup at SS after placement | worst slack at least -47 ps | -0.9 ps, 3 endpoints, with the counts and register file gathered (run 032: -607.8 ps) | run 034 |
+| Top setup and hold at SS and FF after its tree | no violation | setup -32.8 ps (collector step_ready), hold -16.0 ps after 6,275 hold buffers, on the routed partition's views | run 034 |
 | Top setup and hold, SS and FF, routed | no violation | not measured, top not detail-routed | |
-| Partition utilization at floorplan | 46% | 49.1% on the first outline (run 029), which the outline now corrects | floorplan check |
-| Partition outline | 1.5:1 | 128.304 x 191.160 um die (runs up to 030: 123.984 x 184.950 um) | specification, section 10.1 |
+| Partition utilization at floorplan | 46% | 45.9% (45.7% after placement) | floorplan check, run 032 |
+| Partition outline | 1.5:1 | 128.304 x 191.160 um die (runs up to 031: 123.984 x 184.950 um) | specification, section 10.1 |
 | Top outline | about 1.4:1, channels at most 12 um | 596.754 x 424.710 um die (1.41), 10.4 um channels | specification, section 10.2 |
 | SLVT share | at most 32% of cells | 9.1% (partition, placed), 9.3% (top, placed, run 024) | own check |
-| ECO 1 reserve | at least 150 ps at SS | -74.7 ps on the worst field's write select with the ECO gate; bank read +122.2 ps and loop +192.9 ps through the compare | make eco1-reserve, run 029 |
+| ECO 1 reserve | at least 150 ps at SS | -119.9 ps on the worst field's write select with the ECO gate; bank read at least +252.0 ps and loop at least +116.1 ps through the compare | make eco1-reserve, run 033 |
 | Static IR drop, partition plus top | at most 3% | 2.34% VDD, 2.14% VSS (top 1.58% and 1.62%, partition 0.76% and 0.52%), placed, default activity, 50 um bump array, first outline | own check, run 023 |
-| Port budgets 610, 420, 375 ps and 5 ns | met at sign-off | partition port budgets pass (run 029); top not timed routed | sign-off run, run 029 |
+| Port budgets 610, 420, 375 ps and 5 ns | met at sign-off | partition port budgets pass (run 033); top not timed routed | sign-off run, run 033 |
 
 ## Tools
 
@@ -105,31 +103,26 @@ the bench cases, `make model` runs the Murphi models, and `part-STAGE` and
 
 ## Open items
 
-- Partition timing (run 029): setup misses by 11.9 ps on three paths from
-  the merged-word register into the coarse maximum tree, hold by 14.3 ps at
-  FF from rst_n to its pin register, and 11 pins exceed the slew limit,
-  most on the SRAM clock trunk. The flow now splits the trunk at the centre
-  of the SRAMs, buffers port paths that repair leaves short of hold after
-  global routing, and repairs setup with a 15 ps margin; run 031 takes
-  these through routing on the first outline.
-- The partition outline changed for the larger merge unit (run 032), so no
-  routed partition or top exists on the present outline, and the partition
-  views, the top and the IR figures are to be rebuilt on it.
-- ECO 1 reserve: -74.7 ps on the routed partition against 150 ps (run 029),
-  after the merge unit change (-158.4 ps before). The bank-read path keeps
-  +122.2 ps, also under 150 ps.
-- Top placement: one event count drifts apart in global placement (-219.0 ps
-  after placement, run 030). A placement region for the counters stopped
-  global placement.
-- Top tree: the partitions and the late clock gates now get taps (run 030).
-  Hold repair needed 3,696 buffers and left -4.9 ps.
-- Top routing: the overflow of runs 025 and 030 came from link-register and
-  counter nets that the placement clean-up had moved to the end zones, where
-  they ran along a partition row with no horizontal layer free. The clean-up
-  is fixed, but no top placement since has been routed.
-- No GDS or sign-off run of the top exists, so flat timing, the scan shift
-  check and the four-state check have not run on routed netlists, and the
-  RTL is not frozen.
+- Partition timing (run 033): setup misses by 3.7 ps on five endpoints
+  (two of them rst_n paths behind port hold buffers added after global
+  routing), hold by 3.8 ps on two port paths, and 36 pins exceed the slew
+  limit by up to 16 ps once extracted. The flow now keeps 60 ps of setup per
+  port hold buffer and repairs slew with a 10% margin; neither change has
+  been through a routed run.
+- ECO 1 reserve: -119.9 ps on the routed partition against 150 ps (run 033;
+  -74.7 ps in run 029). The bank-read path keeps at least +252.0 ps and the
+  forwarding loop +116.1 ps.
+- Top clock tree (run 034): the flop mean is 589.7 ps at SS, the collector's
+  output gates stay 165 ps behind it after their taps, u_part3's clock is
+  76 ps late for want of an earlier tree net, and hold repair needed 6,275
+  buffers (-16.0 ps left, setup -32.8 ps).
+- Top routing (run 034): the gathered counts and register file sit at the
+  spine centre, where global routing keeps about 200 overflow on M6. The
+  stock global-route step stops on it, so the top was routed globally once
+  without repair, and a link input net of 81 fF then read -662.6 ps.
+- The top has no whole sign-off run, and flat timing, the scan shift check
+  and the four-state check have not run on its routed netlist (they pass on
+  the routed partition). The RTL is not frozen.
 - Synthesis merges the top's per-partition reset copies into one flop, so
   two partitions share one reset driver; the specification's one copy per
   partition is not in the netlist.
