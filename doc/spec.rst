@@ -786,7 +786,10 @@ grid common to the sites and the M5 tracks of the partition pins.
 The west end zone holds the primitive capture, the early test, the super-tile
 maxima, the walker and the request fan-out. The east end zone holds the
 collector and the output stage. The update router, the refresh engine and the
-register file sit at the centre of the spine. The channels are 10.368 um
+register file sit at the centre of the spine. The event counts and the
+register file are tied to the rest only by a few wires, and global placement
+spreads them over the empty corners of the end zones, so they are moved
+after global placement into one block each at the spine's centre (run 034). The channels are 10.368 um
 wide and hold repeaters only. The update links reach the spine through the
 south ends of the three channels of the south row, and the register port
 through the north end of the centre channel.
@@ -892,7 +895,10 @@ three steps.
 3. Each partition clock pin gets a tap beside it, driven so that the pin
    arrives at the flop mean less the partition's insertion delay, which is
    the mean of the minimum and maximum clock tree path arcs of the slow view
-   (216.7 ps for the routed partition of run 021).
+   (214.9 ps for the routed partition of run 033). The tree nets near a pin
+   give arrivals in steps of up to 240 ps, so the tap is fed from the latest
+   net that is early enough through delay buffers of about 25 ps, and four
+   rounds correct their number (run 034).
 
 Wires are estimated and routed on M5 to M7. Clock regclk has its own small
 tree in the register file. The constraints are read again with the tree
