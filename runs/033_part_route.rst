@@ -50,16 +50,20 @@ the slew list.
 
 Causes. Two of the five setup misses are rst_n to the credit registers. Each
 took a port hold buffer after global routing (46 ps at SS) on a path that
-had about 42 ps of setup without it, and the step now gives an endpoint a
-buffer only while it keeps 60 ps of setup per buffer. The other three are
-the bank-0 forward register to two response bits (-3.4 ps) and the merged
-word to the coarse maximum tree (-3.2 ps). The hold misses are scan_in[1] to
-a scan input (-3.8 ps) and req_valid to its pin register (-1.2 ps). The slew
-misses are data nets, the worst an INVx13 driving 77 pins, up to 16 ps over
-at SS once extracted, where repair on global-route parasitics had left them
-inside the limit. The partition flow now repairs slew with a margin of 10%
-(SLEW_MARGIN). Neither fix has been run yet, and no ECO was tried on this
-database.
+had about 42 ps of setup without it, and the step now uses an RVT buffer
+only while the endpoint keeps 60 ps of setup for each, and otherwise SLVT
+buffers while it keeps 35 ps for each. The other three are the bank-0
+forward register to two response bits (-3.4 ps) and the merged word to the
+coarse maximum tree (-3.2 ps). The hold misses are scan_in[1] to a scan
+input (-3.8 ps) and req_valid to its pin register (-1.2 ps). The slew misses
+are data nets, the worst an INVx13 driving 77 pins, up to 16 ps over at SS
+once extracted, where repair on global-route parasitics had left them inside
+the limit. The partition flow now repairs slew with a margin of 10%
+(SLEW_MARGIN). A trial from this placement through global routing with both
+changes (run 035) put SLVT buffers on 48 of the 74 port endpoints and none
+on 26, which left hold at -1.6 ps at FF on global-route parasitics (RVT
+buffers alone: -4.9 ps), with setup repaired to its 15 ps margin. It was not
+routed, and no ECO was tried on this database.
 
 ECO 1 reserve (make eco1-reserve on this database): the bank-read path
 keeps at least +252.0 ps (run 029: +122.2), the forwarding loop at least

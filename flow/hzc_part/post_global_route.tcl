@@ -5,29 +5,44 @@
 # repair_timing leaves some port paths short of hold (RSZ-0064), such as
 # rst_n to its pin register, whose clock arrives about 27 ps after the
 # register that the port delays refer to (run 029). Each endpoint under 3 ps
-# at the fast corner gets one buffer in front of it per 10 ps missing.
+# at the fast corner gets buffers in front of it, one RVT buffer per 10 ps
+# missing or one SLVT buffer per 6 ps.
 estimate_parasitics -global_routing
 global_route -start_incremental
 
-# The paths are read out first, since inserting a buffer frees them
-# An endpoint takes buffers only while its setup slack at SS keeps 60 ps per
-# buffer. rst_n to upd_credit had about 42 ps without its buffer, which takes
-# 46 ps at SS, and missed setup by 3.7 ps at sign-off (run 033).
-set misses {}
+# The paths are read out first, since inserting a buffer or timing another
+# path frees them
+set holds {}
 foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100 -slack_max 3.0] {
-  set endpoint [get_property $path endpoint]
-  set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint] 0] slack]
-  lappend misses [list [get_full_name $endpoint] [get_property $path slack] $setup]
+  lappend holds [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+# An endpoint takes RVT buffers while its setup slack at SS keeps 60 ps for
+# each, else faster SLVT buffers while it keeps 35 ps for each. rst_n to
+# upd_credit had about 42 ps without its RVT buffer, which takes 46 ps at SS,
+# and missed setup by 3.7 ps at sign-off (run 033). With RVT buffers alone,
+# 73 of 74 endpoints got none and hold stayed at -4.9 ps (run 035).
+set misses {}
+foreach hold $holds {
+  lassign $hold name slack
+  set setup_path [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins $name]] 0]
+  set setup [expr {$setup_path eq "" ? 1e6 : [get_property $setup_path slack]}]
+  lappend misses [list $name $slack $setup]
 }
 
 set index 0
 foreach miss $misses {
   lassign $miss name slack setup
   set pin   [get_pins $name]
-  set count [expr {min(int(ceil((3.0 - $slack) / 10.0)), int($setup / 60.0))}]
-  puts [format "post_global_route: hold %s %.1f ps, setup %.1f ps, %d buffers" $name $slack $setup $count]
+  set needed [expr {int(ceil((3.0 - $slack) / 10.0))}]
+  set cell BUFx2_ASAP7_75t_R
+  set count [expr {min($needed, int($setup / 60.0))}]
+  if {$count < $needed} {
+    set cell BUFx2_ASAP7_75t_SL
+    set count [expr {min(int(ceil((3.0 - $slack) / 6.0)), int($setup / 35.0))}]
+  }
+  puts [format "post_global_route: hold %s %.1f ps, setup %.1f ps, %d of %s" $name $slack $setup $count $cell]
   for {set n 0} {$n < $count} {incr n} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
       -buffer_name hold_port_$index -net_name hold_port_net_$index
     incr index
   }
