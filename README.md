@@ -106,9 +106,10 @@ the bench cases, `make model` runs the Murphi models, and `part-STAGE` and
 - Partition timing (run 033): setup misses by 3.7 ps on five endpoints
   (two of them rst_n paths behind port hold buffers added after global
   routing), hold by 3.8 ps on two port paths, and 36 pins exceed the slew
-  limit by up to 16 ps once extracted. The flow now keeps 60 ps of setup per
-  port hold buffer and repairs slew with a 10% margin; neither change has
-  been through a routed run.
+  limit by up to 16 ps once extracted. The flow now uses SLVT port hold buffers where
+  setup is short and repairs slew with a 10% margin; a trial through global
+  routing left hold at -1.6 ps (run 035), and neither change has been
+  through a routed run.
 - ECO 1 reserve: -119.9 ps on the routed partition against 150 ps (run 033;
   -74.7 ps in run 029). The bank-read path keeps at least +252.0 ps and the
   forwarding loop +116.1 ps.
