@@ -83,7 +83,9 @@ and the floorplan checks. `make views` writes GDS, LEF, Liberty, netlist, SPEF a
 SDC of both levels to build/views. Other targets: `make cases` regenerates
 the bench cases, `make model` runs the Murphi models, and `part-STAGE` and
 `top-STAGE` take each level through one stage (`synth`, `place`, `cts`,
-`grt`, `route`, `final`, `gds`).
+`grt`, `route`, `final`, `gds`). `top-grt-congested` routes the top globally once
+with its overflow kept and without repair, so that a congested top can be
+detail-routed (run 034).
 
 ## Layout of the repository
 
