@@ -788,8 +788,12 @@ maxima, the walker and the request fan-out. The east end zone holds the
 collector and the output stage. The update router, the refresh engine and the
 register file sit at the centre of the spine. The event counts and the
 register file are tied to the rest only by a few wires, and global placement
-spreads them over the empty corners of the end zones, so they are moved
-after global placement into one block each at the spine's centre (run 034). The channels are 10.368 um
+spreads them over the empty corners of the end zones. They are therefore
+moved after global placement, with the logic that only they use, into one
+strip each near the spine's centre, a quarter of the spine high (10.1 um) at
+20% density and side by side along it (run 036). Square blocks at 30%
+density took 62% of the spine's height at one column, and global routing
+kept about 200 overflow on M6 there (run 034). The channels are 10.368 um
 wide and hold repeaters only. The update links reach the spine through the
 south ends of the three channels of the south row, and the register port
 through the north end of the centre channel.
@@ -804,8 +808,8 @@ section carries the responses of the four western partitions (4 x 70), the
 requests of the four eastern ones (4 x 57, counting one bus per partition),
 the updates and reports of the western partitions (4 x 72) and two update
 links (2 x 50), about 900 wires in all. A 40 um spine has 2,569 horizontal
-tracks on M2, M4 and M6, so the section uses about 35% of them. The global
-route overflow is to be measured.
+tracks on M2, M4 and M6, so the section uses about 35% of them. Global
+routing ends with no overflow, at 19.7% of M6 and 25.0% of M4 (run 036).
 
 The top routes signals on M1 to M7 and power on M8 and M9. Its placed area
 and utilization are to be measured.

@@ -6,7 +6,7 @@
 # and its held word, and the register file only through its port and its two
 # crossings. Global placement spreads such logic over the empty corners of
 # the end zones, up to 560 um apart (-607.8 ps, run 032). Each group's flops,
-# and the logic that only they use, are moved here to one block in the spine
+# and the logic that only they use, are moved here to one strip in the spine
 # next to the logic that they connect to. The detailed placer then legalizes
 # them.
 set ::gather_taken {}
@@ -107,42 +107,47 @@ proc gather_group {label pattern} {
   set anchor_x [expr {$sum_x / $count}]
   set anchor_y [expr {$sum_y / $count}]
 
-  # Square block at 30% density, in name order so that a segment stays
-  # whole. At 50% the blocks and the spine's through wires overflowed global
-  # routing there (run 034).
+  # Flat strip, a quarter of the spine high, at 20% density. A square block
+  # at 30% took 62% of the spine's height at its column, and the spine's
+  # through wires overflowed M6 there (run 034).
   set area 0
   dict for {name inst} $members {
     set master [$inst getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
-  set side  [expr {sqrt($area / 0.3)}]
-
-  # The block stays inside the spine
   set north [[$block findInst u_part0] getBBox]
   set south [[$block findInst u_part4] getBBox]
   set east  [[$block findInst u_part3] getBBox]
-  set low_y  [expr {[$south yMax] + $side / 2 + [ord::microns_to_dbu 3.0]}]
-  set high_y [expr {[$north yMin] - $side / 2 - [ord::microns_to_dbu 3.0]}]
-  set anchor_y [expr {int(min(max($anchor_y, $low_y), $high_y))}]
-  set anchor_x [expr {int(min(max($anchor_x, [$north xMin] + $side), [$east xMax] - $side))}]
+  set height [expr {double([$north yMin] - [$south yMax]) / 4}]
+  set width  [expr {$area / 0.2 / $height}]
 
-  # Beside a block gathered before, on the side nearer the anchor
+  # The strip stays inside the spine
+  set low_y  [expr {[$south yMax] + $height / 2 + [ord::microns_to_dbu 3.0]}]
+  set high_y [expr {[$north yMin] - $height / 2 - [ord::microns_to_dbu 3.0]}]
+  set anchor_y [expr {int(min(max($anchor_y, $low_y), $high_y))}]
+  set anchor_x [expr {int(min(max($anchor_x, [$north xMin] + $width / 2), [$east xMax] - $width / 2))}]
+
+  # Beside a strip gathered before, on the side nearer the anchor
   global gather_taken
   set gap [ord::microns_to_dbu 2.0]
   foreach taken $gather_taken {
     lassign $taken taken_x0 taken_x1
-    if {$anchor_x + $side / 2 + $gap > $taken_x0 && $anchor_x - $side / 2 - $gap < $taken_x1} {
-      set right [expr {$taken_x1 + $gap + $side / 2}]
-      set left  [expr {$taken_x0 - $gap - $side / 2}]
+    if {$anchor_x + $width / 2 + $gap > $taken_x0 && $anchor_x - $width / 2 - $gap < $taken_x1} {
+      set right [expr {$taken_x1 + $gap + $width / 2}]
+      set left  [expr {$taken_x0 - $gap - $width / 2}]
       set anchor_x [expr {int(abs($right - $anchor_x) < abs($anchor_x - $left) ? $right : $left)}]
     }
   }
-  lappend gather_taken [list [expr {$anchor_x - $side / 2}] [expr {$anchor_x + $side / 2}]]
+  lappend gather_taken [list [expr {$anchor_x - $width / 2}] [expr {$anchor_x + $width / 2}]]
+
+  # Filled column by column, so that a segment stays within a few microns
   set total [dict size $members]
-  set columns [expr {int(ceil(sqrt($total)))}]
-  set pitch [expr {int($side / $columns)}]
-  set origin_x [expr {int($anchor_x - $side / 2)}]
-  set origin_y [expr {int($anchor_y - $side / 2)}]
+  set rows    [expr {max(1, int(round(sqrt($total * $height / $width))))}]
+  set columns [expr {int(ceil(double($total) / $rows))}]
+  set pitch_x [expr {int($width / $columns)}]
+  set pitch_y [expr {int($height / $rows)}]
+  set origin_x [expr {int($anchor_x - $width / 2)}]
+  set origin_y [expr {int($anchor_y - $height / 2)}]
 
   # A logic cell sorts with the flop that it feeds
   set keys [dict create]
@@ -177,14 +182,14 @@ proc gather_group {label pattern} {
   set index 0
   foreach {name key} $order {
     set inst [dict get $members $name]
-    set x [expr {$origin_x + ($index % $columns) * $pitch}]
-    set y [expr {$origin_y + ($index / $columns) * $pitch}]
+    set x [expr {$origin_x + ($index / $rows) * $pitch_x}]
+    set y [expr {$origin_y + ($index % $rows) * $pitch_y}]
     $inst setLocation $x $y
     incr index
   }
 
-  utl::info FLW 988 [format "Gathered %d %s cells (%d flops) in a %.1f um block at (%.1f, %.1f) um." \
-    $total $label $flops [ord::dbu_to_microns [expr {int($side)}]] \
+  utl::info FLW 988 [format "Gathered %d %s cells (%d flops) in a %.1f x %.1f um strip at (%.1f, %.1f) um." \
+    $total $label $flops [ord::dbu_to_microns [expr {int($width)}]] [ord::dbu_to_microns [expr {int($height)}]] \
     [ord::dbu_to_microns $anchor_x] [ord::dbu_to_microns $anchor_y]]
 }
 
