@@ -98,8 +98,11 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb \
                           $(TOP_MK_DIR)/hzc_top/post_cts.tcl
 	$(TOP_ORFS) do-4_1_cts do-4_cts
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
-	$(TOP_ORFS) do-5_1_grt
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_MK_DIR)/hzc_top/global_route_once.tcl \
+                            $(TOP_MK_DIR)/hzc_top/pre_global_route.tcl \
+                            $(TOP_MK_DIR)/hzc_top/fastroute.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/hzc_top/global_route_once.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -135,13 +138,6 @@ top-abstract: $(TOP_VIEWS)/hzc_top.lef
 top-final-report: $(TOP_RESULTS)/6_final.odb $(TOP_PROJECT)/flow/common/report_final.tcl
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/report_final.tcl \
 	  RUN_LOG_NAME_STEM=6_report_final FINAL_IMAGE=$(TOP_PROJECT)/runs/hzc_top_final.png
-
-# One global route that keeps its overflow and skips repair, for a first
-# detailed route of a congested top (run 034). The stock step stops on it.
-.PHONY: top-grt-congested
-top-grt-congested: $(TOP_RESULTS)/4_cts.odb
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/hzc_top/global_route_congested.tcl \
-	  RUN_LOG_NAME_STEM=5_1_grt_congested
 
 # Single ORFS steps on the top, for reruns from a saved stage
 .PHONY: top-steps

@@ -68,7 +68,8 @@ With -allow_congestion, the stock step's incremental route after repair ran
 for over 30 minutes and was stopped, and without repair its last
 incremental route stopped on the same error. This run therefore routed
 globally once with the overflow allowed and no repair after it
-(make top-grt-congested) and went on to detailed routing with at most 20
+(make top-grt-congested at the time, now the top's global-route step,
+flow/hzc_top/global_route_once.tcl) and went on to detailed routing with at most 20
 iterations. That route ended with 201 overflow, 198 of it on M6::
 
     M6             1308590        220727           16.87%             5 /  0 / 198

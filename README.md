@@ -83,9 +83,9 @@ and the floorplan checks. `make views` writes GDS, LEF, Liberty, netlist, SPEF a
 SDC of both levels to build/views. Other targets: `make cases` regenerates
 the bench cases, `make model` runs the Murphi models, and `part-STAGE` and
 `top-STAGE` take each level through one stage (`synth`, `place`, `cts`,
-`grt`, `route`, `final`, `gds`). `top-grt-congested` routes the top globally once
-with its overflow kept and without repair, so that a congested top can be
-detail-routed (run 034).
+`grt`, `route`, `final`, `gds`). The top is routed globally in one pass
+without repair, since the installed router's incremental routes stopped on
+it (runs 034 and 036).
 
 ## Layout of the repository
 
