@@ -33,4 +33,5 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 032,hzc_top,place,-607.8,,,,,,"new outline, placed partition views: setup misses only on event counters whose segments drift apart; 776 cells moved to the spine, port cells kept in the channel mouths"
 033,hzc_part,gds,-3.7,-13.3,-3.8,0,0,4681,"run 032 placement on the 46% outline with the SRAM centre buffer, setup margin 15 ps and port hold buffers after global routing: routed in 5 iterations (1 h 27 min); sign-off open on 5 setup endpoints (rst_n behind a port hold buffer), 2 hold endpoints (scan_in[1]) and 36 slew pins up to 16 ps over"
 034,hzc_top,global route,-662.6,,-45.1,201,,,"counts and register file gathered in the spine (placed -0.9 ps), partition taps fed through delay buffers (-8.4 to +76.3 ps), short clock nets without the wide rule; after the tree -32.8 ps setup and -16.0 ps hold after 6,275 hold buffers; global route once with overflow allowed and no repair (201 on M6 over the gathered blocks)"
-035,hzc_part,global route,,,-1.6,0,,,"trial of the port hold step with setup kept per buffer, from run 033's placement: RVT buffers only left hold at -4.9 ps (73 of 74 endpoints without a buffer); with SLVT buffers where setup is short, -1.6 ps; slew repaired with a 10% margin; not routed"
+035,hzc_part,gds,-21.3,-33.5,-4.2,0,0,4682,"run 033 placement with the port hold step keeping setup per buffer and slew repaired with a 10% margin: routed in 8 iterations (1 h 45 min); sign-off open on 4 setup endpoints (bank-0 forward register to response bits), 3 hold endpoints (request ports) and 19 slew pins at SS (43 at FF) up to 7 ps over"
+037,hzc_part,gds,-22.9,,-4.0,0,0,,"repair round on run 035's routed database (slew, setup 10 ps and hold 5 ps margins, 28 cells), then every signal net detail-routed again (1 h 15 min): no slack gained, slew cleared on its own extraction, GDS missing 9 M2 wires at sign-off LVS; dropped"
