@@ -10,16 +10,15 @@ walker, the update router, the result collector and the register file. The
 partition, hzc_part, holds a quarter of one eye's depth store in four 64x256
 banks and one 128x64 coarse store, and is placed eight times.
 
-![Routed partition, run 033](runs/hzc_part_final.png)
+![Routed partition, run 035](runs/hzc_part_final.png)
 
 The design is **not signed off**. The partition (picture above) is routed
-to GDS on its 46% outline with no routing violation (run 033). Its whole
-sign-off run misses setup by 3.7 ps on five endpoints, hold by 3.8 ps on
-two, and the slew limit on 36 pins by up to 16 ps, and passes every other
-check, gate-level simulation, DRC and LVS included. The top is placed with
-setup met to within 0.9 ps and has its clock tree (run 034), but global
-routing leaves overflow on M6 at the centre of the spine, and the top has
-no whole sign-off run. The RTL is not frozen.
+to GDS on its 46% outline with no routing violation (run 035). Its whole
+sign-off run misses setup by 21.3 ps on four endpoints, hold by 4.2 ps on
+three, and the slew limit on 19 pins by up to 7 ps at SS, and passes every
+other check, gate-level simulation, DRC and LVS included. The top is placed
+with setup met and routed globally with no overflow (run 036); its detailed
+route, GDS and whole sign-off run are not finished. The RTL is not frozen.
 
 ## Targets and measured results
 
@@ -38,22 +37,22 @@ typical-only views and are estimates.
 | Partition tests per 1000 cycles, no updates | at least 990 | 998 | partition bench, throughput |
 | Coverage, lines and branches | at least 90% | 100% and 100% (partition), 100% and 100% (top, scan reset arm excluded) | signoff coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass on both levels; survivors listed under open items | signoff mutants |
-| Partition setup at SS, routed | no violation | -3.7 ps, 5 endpoints (rst_n behind port hold buffers, bank-0 forward to response, merged word to the coarse maximum tree) | sign-off run, run 033 |
-| Partition hold at SS and FF, routed | no violation | +20.9 ps (SS), -3.8 ps (FF), scan_in[1] to a scan input, and req_valid to its pin register | sign-off run, run 033 |
-| Partition slew at SS | within the library limit | 36 pins over 320 ps, worst 336 ps on data nets (SRAM clock trunk now within) | sign-off run, run 033 |
-| Partition DRC, LVS, IR (own level), gate-level simulation | clean, within 1%, pass | pass, pass, pass, pass | sign-off run, run 033 |
-| Partition port-register skew | within the command's limit | 33.8 ps (at most 46.9) | sign-off run, run 033 |
-| SRAM clock ahead of the flops' mean | about 50 ps | 76 to 89 ps, with the buffer at the SRAMs' centre | run 033 |
-| Top setup at SS after placement | worst slack at least -47 ps | -0.9 ps, 3 endpoints, with the counts and register file gathered (run 032: -607.8 ps) | run 034 |
-| Top setup and hold at SS and FF after its tree | no violation | setup -32.8 ps (collector step_ready), hold -16.0 ps after 6,275 hold buffers, on the routed partition's views | run 034 |
+| Partition setup at SS, routed | no violation | -21.3 ps, 4 endpoints (bank-0 forward register, 149 loads, to response bits); best -3.7 ps (run 033) | sign-off run, run 035 |
+| Partition hold at SS and FF, routed | no violation | -4.2 ps (FF), 3 endpoints, request ports to their pin registers | sign-off run, run 035 |
+| Partition slew at SS | within the library limit | 19 pins over 320 ps at SS (worst 327 ps), 43 at FF (worst 348 ps), on data nets | sign-off run, run 035 |
+| Partition DRC, LVS, IR (own level), gate-level simulation | clean, within 1%, pass | pass, pass, pass, pass | sign-off run, run 035 |
+| Partition port-register skew | within the command's limit | 34.2 ps (at most 46.9) | sign-off run, run 035 |
+| SRAM clock ahead of the flops' mean | about 50 ps | 76 to 89 ps, with the buffer at the SRAMs' centre | runs 033 and 035 |
+| Top setup at SS after placement | worst slack at least -47 ps | +1.3 ps, with the counts and register file gathered in strips (run 032: -607.8 ps) | run 036 |
+| Top setup and hold at SS and FF after its tree | no violation | setup -41.8 ps, hold -34.1 ps after 6,144 hold buffers, on the routed partition's views | run 036 |
 | Top setup and hold, SS and FF, routed | no violation | not measured, top not detail-routed | |
 | Partition utilization at floorplan | 46% | 45.9% (45.7% after placement) | floorplan check, run 032 |
 | Partition outline | 1.5:1 | 128.304 x 191.160 um die (runs up to 031: 123.984 x 184.950 um) | specification, section 10.1 |
 | Top outline | about 1.4:1, channels at most 12 um | 596.754 x 424.710 um die (1.41), 10.4 um channels | specification, section 10.2 |
 | SLVT share | at most 32% of cells | 9.1% (partition, placed), 9.3% (top, placed, run 024) | own check |
-| ECO 1 reserve | at least 150 ps at SS | -119.9 ps on the worst field's write select with the ECO gate; bank read at least +252.0 ps and loop at least +116.1 ps through the compare | make eco1-reserve, run 033 |
+| ECO 1 reserve | at least 150 ps at SS | -32.4 ps on the worst field's write select with the ECO gate; bank read at least +247.9 ps and loop at least +111.2 ps through the compare | make eco1-reserve, run 035 |
 | Static IR drop, partition plus top | at most 3% | 2.34% VDD, 2.14% VSS (top 1.58% and 1.62%, partition 0.76% and 0.52%), placed, default activity, 50 um bump array, first outline | own check, run 023 |
-| Port budgets 610, 420, 375 ps and 5 ns | met at sign-off | partition port budgets pass (run 033); top not timed routed | sign-off run, run 033 |
+| Port budgets 610, 420, 375 ps and 5 ns | met at sign-off | partition port budgets pass (run 035); top not timed routed | sign-off run, run 035 |
 
 ## Tools
 
@@ -105,24 +104,27 @@ it (runs 034 and 036).
 
 ## Open items
 
-- Partition timing (run 033): setup misses by 3.7 ps on five endpoints
-  (two of them rst_n paths behind port hold buffers added after global
-  routing), hold by 3.8 ps on two port paths, and 36 pins exceed the slew
-  limit by up to 16 ps once extracted. The flow now uses SLVT port hold buffers where
-  setup is short and repairs slew with a 10% margin; a trial through global
-  routing left hold at -1.6 ps (run 035), and neither change has been
-  through a routed run.
-- ECO 1 reserve: -119.9 ps on the routed partition against 150 ps (run 033;
-  -74.7 ps in run 029). The bank-read path keeps at least +252.0 ps and the
-  forwarding loop +116.1 ps.
-- Top clock tree (run 034): the flop mean is 589.7 ps at SS, the collector's
-  output gates stay 165 ps behind it after their taps, u_part3's clock is
-  76 ps late for want of an earlier tree net, and hold repair needed 6,275
-  buffers (-16.0 ps left, setup -32.8 ps).
-- Top routing (run 034): the gathered counts and register file sit at the
-  spine centre, where global routing keeps about 200 overflow on M6. The
-  stock global-route step stops on it, so the top was routed globally once
-  without repair, and a link input net of 81 fF then read -662.6 ps.
+- Partition timing (run 035): setup misses by 21.3 ps on four endpoints,
+  all from the bank-0 forward register, which drives 149 loads through two
+  placement buffers, to response bits (the same family read -3.4 ps in
+  run 033); hold misses by 4.2 ps on three request ports; 19 pins exceed
+  the slew limit at SS by up to 7 ps (43 at FF, up to 28 ps), although slew
+  is repaired with a 10% margin on global-route parasitics. A repair round
+  on the routed database with a new detailed route (run 037) gained no
+  slack and lost nine M2 wires in its GDS, and was dropped. The forward
+  register's fanout is an RTL cause, not yet changed.
+- ECO 1 reserve: -32.4 ps on the routed partition against 150 ps (run 035;
+  -119.9 ps in run 033). The bank-read path keeps at least +247.9 ps and
+  the forwarding loop +111.2 ps.
+- Top clock tree (run 036): the gates' taps leave the largest gate 104.3 ps
+  off the flop mean after their second round (70.3 ps after the first, which
+  the step does not keep), u_part3's clock is 78 ps late for want of an
+  earlier tree net, and hold repair needed 6,144 buffers (-34.1 ps left,
+  setup -41.8 ps).
+- Top routing (run 036): the stock global-route step stops in its
+  incremental routes (GRT-0183), so the top is routed globally once,
+  without repair (setup -129.8 ps on global-route parasitics). Detailed
+  routing started at 31,629 violations after its first pass on 5 threads.
 - The top has no whole sign-off run, and flat timing, the scan shift check
   and the four-state check have not run on its routed netlist (they pass on
   the routed partition). The RTL is not frozen.
