@@ -51,9 +51,9 @@ directed cases of the partition testbench, and all of them pass.
        margin (most on scan inputs); on the routed partition (run 021) the
        sign-off run misses FF hold by up to 10.5 ps on 54 endpoints, shift
        paths in the merge unit and inputs of banks 2 and 3 and the coarse
-       store (-8.2 ps worst at an SRAM); on the routed partition of run 033
-       the SRAM clocks are 76 to 89 ps ahead and FF hold misses only on two
-       port paths, by up to 3.8 ps
+       store (-8.2 ps worst at an SRAM); on the routed partitions of runs
+       033 and 035 the SRAM clocks are 76 to 89 ps ahead and FF hold misses
+       only on two or three port paths, by up to 4.2 ps
      - partial
    * - R3
      - Updates A (bank 0, word 5), B (bank 0, word 9) and C (bank 0, word 5,
@@ -81,8 +81,9 @@ directed cases of the partition testbench, and all of them pass.
        (specification, section 13.1); on the routed partition (run 021,
        make eco1-reserve) +54.8 ps and +242.5 ps through the compare and
        -158.4 ps on the worst field's ECO path; on run 033 at least
-       +252.0 ps and +116.1 ps, and -119.9 ps on the ECO path, so the
-       reserve is not met
+       +252.0 ps and +116.1 ps, and -119.9 ps on the ECO path; on run 035
+       at least +247.9 ps and +111.2 ps, and -32.4 ps on the ECO path, so
+       the reserve is not met
      - open
    * - R5
      - A test needed all five memories in one cycle and updates had
