@@ -49,8 +49,9 @@ path now starts at the bank-0 forward register, whose output drives 149
 loads through two BUFx10 placement buffers, and ends at the response
 register after a NAND2x1 of 160 ps and a chain of OR4 and MAJ cells; the
 same path family read -3.4 ps in run 033, so detailed routing, not the
-changes, moved it. The hold misses are request input ports to their pin
-registers, which the port hold step left without a buffer. The slew misses
+changes, moved it. The hold misses are input ports (req_data[6] and
+req_valid to their pin registers, scan_in[1] to a scan input), which the
+port hold step left without a buffer. The slew misses
 are the same data nets as in run 033, fewer and up to 7 ps over at SS; the
 10% margin on global-route parasitics does not cover the rise on extracted
 ones. Three attempts at the flow's settings have now missed slack and slew

@@ -38,7 +38,7 @@ typical-only views and are estimates.
 | Coverage, lines and branches | at least 90% | 100% and 100% (partition), 100% and 100% (top, scan reset arm excluded) | signoff coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass on both levels; survivors listed under open items | signoff mutants |
 | Partition setup at SS, routed | no violation | -21.3 ps, 4 endpoints (bank-0 forward register, 149 loads, to response bits); best -3.7 ps (run 033) | sign-off run, run 035 |
-| Partition hold at SS and FF, routed | no violation | -4.2 ps (FF), 3 endpoints, request ports to their pin registers | sign-off run, run 035 |
+| Partition hold at SS and FF, routed | no violation | -4.2 ps (FF), 3 endpoints, req_data[6], req_valid and scan_in[1] | sign-off run, run 035 |
 | Partition slew at SS | within the library limit | 19 pins over 320 ps at SS (worst 327 ps), 43 at FF (worst 348 ps), on data nets | sign-off run, run 035 |
 | Partition DRC, LVS, IR (own level), gate-level simulation | clean, within 1%, pass | pass, pass, pass, pass | sign-off run, run 035 |
 | Partition port-register skew | within the command's limit | 34.2 ps (at most 46.9) | sign-off run, run 035 |
@@ -107,7 +107,7 @@ it (runs 034 and 036).
 - Partition timing (run 035): setup misses by 21.3 ps on four endpoints,
   all from the bank-0 forward register, which drives 149 loads through two
   placement buffers, to response bits (the same family read -3.4 ps in
-  run 033); hold misses by 4.2 ps on three request ports; 19 pins exceed
+  run 033); hold misses by 4.2 ps on three input ports (req_data[6], req_valid and scan_in[1]); 19 pins exceed
   the slew limit at SS by up to 7 ps (43 at FF, up to 28 ps), although slew
   is repaired with a 10% margin on global-route parasitics. A repair round
   on the routed database with a new detailed route (run 037) gained no
