@@ -276,7 +276,8 @@ def rename_clashes(modules, netlist, work):
     with open(netlist) as source, open(copy, "w") as target:
         for line in source:
             match = statement.match(line)
-            if match and match.group(2) in clashes:
+            # parsed names carry no escape backslash
+            if match and match.group(2).lstrip("\\") in clashes:
                 line = f"{match.group(1)}{match.group(2)}_cell{match.group(3)}{line[match.end():]}"
             target.write(line)
     return copy, clashes
