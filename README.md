@@ -125,9 +125,10 @@ it (runs 034 and 036).
   incremental routes (GRT-0183), so the top is routed globally once,
   without repair (setup -129.8 ps on global-route parasitics). Detailed
   routing started at 31,629 violations after its first pass on 5 threads.
-- The top has no whole sign-off run, and flat timing, the scan shift check
-  and the four-state check have not run on its routed netlist (they pass on
-  the routed partition). The RTL is not frozen.
+- The top has no whole sign-off run and no flat timing run. The scan shift
+  check (17 chains) and the four-state check pass on its netlist after the
+  tree (run 036) with the routed partition of run 035, and not yet on a
+  routed top. The RTL is not frozen.
 - Synthesis merges the top's per-partition reset copies into one flop, so
   two partitions share one reset driver; the specification's one copy per
   partition is not in the netlist.
