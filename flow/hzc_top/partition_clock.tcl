@@ -153,7 +153,9 @@ proc tap_connect {iterm name master want candidates x y} {
   set buffer [$block findInst ${name}_tap]
   if {$buffer eq "NULL"} {
     set buffer [odb::dbInst_create $block $master ${name}_tap]
-    set net [odb::dbNet_create $block ${name}_tap]
+    # A net named like its buffer stops Yosys on the written netlist and
+    # makes SPEF pin names ambiguous (run 036).
+    set net [odb::dbNet_create $block ${name}_tap_clock]
     $net setSigType CLOCK
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -313,7 +315,7 @@ proc partition_tap_feed {name tap_master pad_master source count x y} {
   set tap [$block findInst ${name}_tap]
   if {$tap eq "NULL"} {
     set tap [odb::dbInst_create $block $tap_master ${name}_tap]
-    set net [odb::dbNet_create $block ${name}_tap]
+    set net [odb::dbNet_create $block ${name}_tap_clock]
     $net setSigType CLOCK
     $tap setLocation $x $y
     $tap setPlacementStatus PLACED
@@ -333,7 +335,7 @@ proc partition_tap_feed {name tap_master pad_master source count x y} {
   set feed $source
   for {set index 0} {$index < $count} {incr index} {
     set pad [odb::dbInst_create $block $pad_master ${name}_pad_$index]
-    set net [odb::dbNet_create $block ${name}_pad_$index]
+    set net [odb::dbNet_create $block ${name}_pad_${index}_clock]
     $net setSigType CLOCK
     $pad setLocation $x $y
     $pad setPlacementStatus PLACED
