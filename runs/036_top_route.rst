@@ -45,3 +45,71 @@ link input at -56.4 ps and was stopped. The top's global-route stage is now
 the one-pass script (flow/hzc_top/global_route_once.tcl, with
 resistance-aware routing added), which routed with no overflow and read
 setup -129.8 ps and hold +1.2 ps on global-route parasitics, with no repair.
+
+Detailed routing. A first detailed route on 5 threads with at most 20
+passes took 75 minutes for its first pass (31,629 violations) and was
+stopped in its second. A second copy on 9 threads, stopped after two passes
+by DETAILED_ROUTE_END_ITERATION = 1, gave the same first pass and ended at
+7,835 violations after 1 h 23 min. Most lie in the spine over the gathered
+strips, on M2 to M4:
+
+=================================  ==========
+Violation type                     Count
+=================================  ==========
+Lef58EolKeepOut                    3,390
+Short                              1,203
+Metal Spacing                      1,136
+Recheck                            904
+Lef58SpacingEndOfLine              773
+Lef58CutSpacingTable               400
+Cut Short                          29
+=================================  ==========
+
+The 50 um squares at x = 300 and 250 um, y = 200 um, hold 2,331 and 1,901 of
+them. The route went on through fill, the final report and the GDS (with the
+partition GDS of run 035) as the first top GDS, dirty as it is.
+
+Net names. Each tap and delay buffer of the tree drove a net of its own
+name. The final report's SPEF read 833 of them as pins (STA-1652), and the
+sign-off command's Yosys refused the netlist (cannot add cell, a signal of
+the same name exists). The 67 nets of the routed database were renamed with
+the suffix _clock before sign-off, which the tree step now gives them.
+
+Sign-off. The first sign-off run of the top ran every group but drc,
+bench, coverage and mutants (drc was started on its own and had not ended
+at this record; bench, coverage and mutants run in CI on the RTL)::
+
+    SIGNOFF FAIL hzc_top (not signed off): 12 passed; failed: size, equiv, rtl, structure, crossings, macros, routing, lvs, slack, clocks, electrical, goals; open: levels
+
+Design, placement, grid, parasitics, corners, power, exceptions,
+constrained, sdc, ir and gate-level simulation pass. The failing classes
+and their causes, as far as read:
+
+==============  =================================================================
+Group           Failure and cause
+==============  =================================================================
+size            47,048 cells without buffers and ties, against at most 45,000
+                (storage at the chosen queue and skid depths)
+crossings       166 control and snapshot crossings not listed under [[crossing]];
+                the regclk chain ends on the reset synchronizer's first stage
+                (scan_out[16])
+structure       31 register-port inputs unread (reg_wdata bits), not listed
+equiv, rtl      the 16 partition scan_in pins differ from synthesis (chains
+                stitched after it); rtl also leaves u_refresh.pick_tile[4]
+                undecided
+macros          12 differences between the partition's LEF and the one the top
+                was floorplanned with (an earlier abstract)
+routing, lvs    the 7,835 open detailed-route violations; 470 shorts
+slack           setup -155.2 ps at SS (update link inputs, 195 endpoints, no
+                repair after global routing); hold -9.8 ps at FF (56 endpoints)
+clocks          port-register skew 91 ps against 46.9 ps at the update link
+                capture registers; clock slew 139 ps at TT on 22 pins
+electrical      590 slew pins at SS, worst 4.465 ns on a cloned gate enable, and
+                one output of 175 fF
+goals           bench figures not measured, since bench was left out of this run
+levels          the partition's own sign-off is open (run 035)
+==============  =================================================================
+
+Not run on this database: drc to its end, detailed routing to no
+violation, timing repair after global or detailed routing, the top's
+views, flat timing and the own checks on the routed top.

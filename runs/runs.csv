@@ -35,4 +35,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 034,hzc_top,global route,-662.6,,-45.1,201,,,"counts and register file gathered in the spine (placed -0.9 ps), partition taps fed through delay buffers (-8.4 to +76.3 ps), short clock nets without the wide rule; after the tree -32.8 ps setup and -16.0 ps hold after 6,275 hold buffers; global route once with overflow allowed and no repair (201 on M6 over the gathered blocks)"
 035,hzc_part,gds,-21.3,-33.5,-4.2,0,0,4682,"run 033 placement with the port hold step keeping setup per buffer and slew repaired with a 10% margin: routed in 8 iterations (1 h 45 min); sign-off open on 4 setup endpoints (bank-0 forward register to response bits), 3 hold endpoints (request ports) and 19 slew pins at SS (43 at FF) up to 7 ps over"
 037,hzc_part,gds,-22.9,,-4.0,0,0,,"repair round on run 035's routed database (slew, setup 10 ps and hold 5 ps margins, 28 cells), then every signal net detail-routed again (1 h 15 min): no slack gained, slew cleared on its own extraction, GDS missing 9 M2 wires at sign-off LVS; dropped"
-036,hzc_top,global route,-129.8,,1.2,0,,,"counts and register file gathered as flat strips a quarter of the spine high at 20% (placed +1.3 ps); after the tree -41.8 ps setup and -34.1 ps hold after 6,144 hold buffers; stock global route stopped on GRT-0183 in repair_design with no overflow, so routed once without repair (no overflow); detailed route 31,629 violations after its first pass"
+036,hzc_top,gds,-155.2,-6276,-9.8,0,7835,9455,"counts and register file gathered as flat strips a quarter of the spine high at 20% (placed +1.3 ps); after the tree -41.8 ps setup and -34.1 ps hold after 6,144 hold buffers; stock global route stopped on GRT-0183 in repair_design, so routed once without repair (no overflow); detailed route stopped after two passes (31,629 then 7,835 violations), GDS; first top sign-off FAIL in 12 groups"

@@ -17,8 +17,11 @@ to GDS on its 46% outline with no routing violation (run 035). Its whole
 sign-off run misses setup by 21.3 ps on four endpoints, hold by 4.2 ps on
 three, and the slew limit on 19 pins by up to 7 ps at SS, and passes every
 other check, gate-level simulation, DRC and LVS included. The top is placed
-with setup met and routed globally with no overflow (run 036); its detailed
-route, GDS and whole sign-off run are not finished. The RTL is not frozen.
+with setup met, routed globally with no overflow, and detail-routed for two
+passes only, to a first GDS with 7,835 routing violations (run 036). Its
+first sign-off run (all groups but drc, bench, coverage and mutants) fails
+in twelve groups, listed under open items; gate-level simulation, IR, power
+and the SDC checks pass. The RTL is not frozen.
 
 ## Targets and measured results
 
@@ -45,14 +48,14 @@ typical-only views and are estimates.
 | SRAM clock ahead of the flops' mean | about 50 ps | 76 to 89 ps, with the buffer at the SRAMs' centre | runs 033 and 035 |
 | Top setup at SS after placement | worst slack at least -47 ps | +1.3 ps, with the counts and register file gathered in strips (run 032: -607.8 ps) | run 036 |
 | Top setup and hold at SS and FF after its tree | no violation | setup -41.8 ps, hold -34.1 ps after 6,144 hold buffers, on the routed partition's views | run 036 |
-| Top setup and hold, SS and FF, routed | no violation | not measured, top not detail-routed | |
+| Top setup and hold, SS and FF, routed | no violation | setup -155.2 ps at SS (195 endpoints, update link inputs, no repair after global routing), hold -9.8 ps at FF (56 endpoints), on a route with 7,835 violations | sign-off run, run 036 |
 | Partition utilization at floorplan | 46% | 45.9% (45.7% after placement) | floorplan check, run 032 |
 | Partition outline | 1.5:1 | 128.304 x 191.160 um die (runs up to 031: 123.984 x 184.950 um) | specification, section 10.1 |
 | Top outline | about 1.4:1, channels at most 12 um | 596.754 x 424.710 um die (1.41), 10.4 um channels | specification, section 10.2 |
 | SLVT share | at most 32% of cells | 9.1% (partition, placed), 9.3% (top, placed, run 024) | own check |
 | ECO 1 reserve | at least 150 ps at SS | -32.4 ps on the worst field's write select with the ECO gate; bank read at least +247.9 ps and loop at least +111.2 ps through the compare | make eco1-reserve, run 035 |
 | Static IR drop, partition plus top | at most 3% | 2.34% VDD, 2.14% VSS (top 1.58% and 1.62%, partition 0.76% and 0.52%), placed, default activity, 50 um bump array, first outline | own check, run 023 |
-| Port budgets 610, 420, 375 ps and 5 ns | met at sign-off | partition port budgets pass (run 035); top not timed routed | sign-off run, run 035 |
+| Port budgets 610, 420, 375 ps and 5 ns | met at sign-off | partition port budgets pass (run 035); top update link inputs miss by up to 155.2 ps (run 036) | sign-off runs, runs 035 and 036 |
 
 ## Tools
 
@@ -123,12 +126,23 @@ it (runs 034 and 036).
   setup -41.8 ps).
 - Top routing (run 036): the stock global-route step stops in its
   incremental routes (GRT-0183), so the top is routed globally once,
-  without repair (setup -129.8 ps on global-route parasitics). Detailed
-  routing started at 31,629 violations after its first pass on 5 threads.
-- The top has no whole sign-off run and no flat timing run. The scan shift
-  check (17 chains) and the four-state check pass on its netlist after the
-  tree (run 036) with the routed partition of run 035, and not yet on a
-  routed top. The RTL is not frozen.
+  without repair. Detailed routing takes 75 minutes a pass on 5 threads and
+  was stopped after two passes with 7,835 violations, most over the
+  gathered strips in the spine.
+- Top sign-off (run 036) fails in twelve groups: size (47,048 cells against
+  45,000), crossings (control and snapshot handshakes not yet listed, and
+  the regclk chain ends on a reset synchronizer's first stage), structure
+  (31 unread register-port inputs not listed), equiv and rtl (partition
+  scan inputs stitched after synthesis), macros (the top was floorplanned
+  with an earlier partition abstract), routing and lvs (the unfinished
+  route), slack (-155.2 ps setup, -9.8 ps hold), clocks (port-register
+  skew 91 ps at the update link registers, clock slew 139 ps at TT) and
+  electrical (590 slew pins); goals because bench was not part of that run.
+  DRC of the top had not finished at the last record.
+- The top has no flat timing run and no views. The scan shift check (17
+  chains) and the four-state check pass on its netlist after the tree (run
+  036) with the routed partition of run 035, and not yet on the routed top.
+  The RTL is not frozen.
 - Synthesis merges the top's per-partition reset copies into one flop, so
   two partitions share one reset driver; the specification's one copy per
   partition is not in the netlist.
