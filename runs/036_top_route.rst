@@ -110,6 +110,19 @@ goals           bench figures not measured, since bench was left out of this run
 levels          the partition's own sign-off is open (run 035)
 ==============  =================================================================
 
+Flat timing (make flat-timing: both routed netlists, each partition's
+extracted SPEF by path) fails at every functional corner and at FF in
+shift. The partition column is the worst endpoint inside a partition::
+
+    mode     corner check      wns (ps)     tns (ps)  endpoints   top wns (ps)  part wns (ps)
+    func     slow   setup        -113.1      -5462.7        218         -113.1          -83.3  FAIL
+    func     slow   hold          -15.0       -140.6         25          -15.0           27.2  FAIL
+    func     fast   hold          -22.0      -2018.4        269          -22.0            4.8  FAIL
+    shift    slow   setup         693.1          0.0          0          693.1         9094.7  PASS
+    shift    slow   hold            2.3          0.0          0            2.3           31.7  PASS
+    shift    fast   hold           -9.5        -15.1          3           -9.5            4.8  FAIL
+
 Not run on this database: drc to its end, detailed routing to no
-violation, timing repair after global or detailed routing, the top's
-views, flat timing and the own checks on the routed top.
+violation, timing repair after global or detailed routing, the top's views,
+and the scan shift and four-state checks on the routed top (both pass on
+its netlist after the tree).

@@ -139,7 +139,9 @@ it (runs 034 and 036).
   skew 91 ps at the update link registers, clock slew 139 ps at TT) and
   electrical (590 slew pins); goals because bench was not part of that run.
   DRC of the top had not finished at the last record.
-- The top has no flat timing run and no views. The scan shift check (17
+- Flat timing across the routed levels (run 036) misses setup by 113.1 ps
+  at SS (83.3 ps at an endpoint inside a partition) and hold by 22.0 ps at
+  FF. The top has no views. The scan shift check (17
   chains) and the four-state check pass on its netlist after the tree (run
   036) with the routed partition of run 035, and not yet on the routed top.
   The RTL is not frozen.
