@@ -76,8 +76,9 @@ the same name exists). The 67 nets of the routed database were renamed with
 the suffix _clock before sign-off, which the tree step now gives them.
 
 Sign-off. The first sign-off run of the top ran every group but drc,
-bench, coverage and mutants (drc was started on its own and had not ended
-at this record; bench, coverage and mutants run in CI on the RTL)::
+bench, coverage and mutants (bench, coverage and mutants run in CI on the
+RTL). Its drc group, run on its own with four jobs, had checked 168 of 516
+windows after 78 minutes and was stopped::
 
     SIGNOFF FAIL hzc_top (not signed off): 12 passed; failed: size, equiv, rtl, structure, crossings, macros, routing, lvs, slack, clocks, electrical, goals; open: levels
 

@@ -138,7 +138,7 @@ it (runs 034 and 036).
   route), slack (-155.2 ps setup, -9.8 ps hold), clocks (port-register
   skew 91 ps at the update link registers, clock slew 139 ps at TT) and
   electrical (590 slew pins); goals because bench was not part of that run.
-  DRC of the top had not finished at the last record.
+  DRC of the top was stopped after 168 of 516 windows (78 minutes).
 - Flat timing across the routed levels (run 036) misses setup by 113.1 ps
   at SS (83.3 ps at an endpoint inside a partition) and hold by 22.0 ps at
   FF. The top has no views. The scan shift check (17
