@@ -104,12 +104,48 @@ from   = ["rst_core_n", "rst_reg_n"]
 modes  = ["func"]
 reason = "outside resets, released through each domain's own synchronizer"
 
+# Control word and counter snapshot, each under a four-phase handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["control_request", "control_ack", "snapshot_request", "snapshot_ack"]
+modes  = ["func"]
+reason = "handshake request and acknowledge, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["control_word"]
+to     = ["refresh_enable"]
+modes  = ["func"]
+reason = "held control word, loaded when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["snapshot_word", "u_core_regs.held_ready"]
+to     = ["u_reg_file.snapshot"]
+modes  = ["func"]
+reason = "held counter snapshot, loaded through a gate enabled by the synchronized request"
+
+# ---------------------------------------------------------------- structure
+# The control register implements bit 0. Writes to the other bits are
+# ignored, and bit 1 is kept free for the early-test override.
+[[allow]]
+what   = "unread_input"
+names  = [
+  "reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]",
+  "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]",
+  "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]",
+  "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]",
+  "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]",
+  "reg_wdata[31]",
+]
+reason = "reserved bits of the control register"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "hzc_part/scan_in[0]" = 0, "hzc_part/scan_in[1]" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped and stitched by location after placement"
+reason = "scan flops are swapped and stitched by location after placement, and the partitions' scan inputs are read only in shift"
 
 # ---------------------------------------------------------------- coverage
 [[coverage.exclude]]
