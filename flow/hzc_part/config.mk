@@ -75,10 +75,11 @@ export POST_GLOBAL_PLACE_TCL  = $(PART_FLOW)/global_place.tcl
 export POST_RESIZE_TCL        = $(COMMON_FLOW)/repair_timing.tcl
 export TNS_END_PERCENT        = 100
 
-# Slew is repaired 10% inside the limit in every stage. The extracted wires
+# Slew is repaired 20% inside the limit in every stage. The extracted wires
 # put 36 pins up to 16 ps over 320 ps that the last repair, on global-route
-# parasitics, had left inside it (run 033).
-export SLEW_MARGIN            = 10
+# parasitics, had left inside it (run 033), and with a 10% margin 19 pins up
+# to 7 ps over (run 035).
+export SLEW_MARGIN            = 20
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -57,7 +57,7 @@ module hzc_bank
   logic [FINE_PER_WORD-1:0]              box_mask;
 
   logic                                  compare_test;
-  logic                                  compare_forward;
+  logic [FINE_PER_WORD-1:0]              compare_forward;
   logic [DEPTH_W-1:0]                    compare_zmin;
   logic [FINE_PER_WORD-1:0]              compare_box;
   logic [FINE_PER_WORD-1:0][DEPTH_W-1:0] word;
@@ -138,14 +138,27 @@ module hzc_bank
   end
 
   always_ff @(posedge clk) begin
-    address_index   <= pointer[INDEX_W-1:0];
-    compare_forward <= write_slot && write_tile == ram_address;
-    compare_zmin    <= detail_zmin;
-    compare_box     <= box_mask;
+    address_index <= pointer[INDEX_W-1:0];
+    compare_zmin  <= detail_zmin;
+    compare_box   <= box_mask;
+  end
+
+  // Each field has its own copy of the forward select beside its lane. One
+  // register drove all 256 select bits and set the partition's worst setup
+  // path (run 035). The copies carry keep because synthesis would otherwise
+  // merge registers with the same input.
+  for (genvar f = 0; f < FINE_PER_WORD; f++) begin : g_forward
+    (* keep *) always_ff @(posedge clk) begin
+      compare_forward[f] <= write_slot && write_tile == ram_address;
+    end
   end
 
   // ---------------------------------------------------------------- compare lanes
-  assign word = compare_forward ? merged : read_data;
+  always_comb begin
+    for (int f = 0; f < FINE_PER_WORD; f++) begin
+      word[f] = compare_forward[f] ? merged[DEPTH_W*f +: DEPTH_W] : read_data[DEPTH_W*f +: DEPTH_W];
+    end
+  end
 
   if (PASSES == 1) begin : g_one_pass
 
