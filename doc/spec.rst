@@ -317,7 +317,9 @@ is pending in the partition.
 
 In the data cycle of every read, of a test or an update, the word address is
 compared with the merged-word register, and on a match the register replaces
-the SRAM data. Under the rule above this covers every read issued in the
+the SRAM data. In a bank, the match is registered once per field beside that
+field's compare lane, since one register driving all 256 select bits set the
+partition's worst setup path (run 035). Under the rule above this covers every read issued in the
 merge cycle of an older update to the same word. Without forwarding, updates
 A (bank 0, word 5), B (bank 0, word 9) and C (bank 0, word 5, another field)
 on consecutive cycles would lose A.
@@ -796,7 +798,16 @@ density took 62% of the spine's height at one column, and global routing
 kept about 200 overflow on M6 there (run 034). The channels are 10.368 um
 wide and hold repeaters only. The update links reach the spine through the
 south ends of the three channels of the south row, and the register port
-through the north end of the centre channel.
+through the north end of the centre channel. Their capture and output
+registers stand at the spine end of the channel with the rest of the logic.
+Placed at the die edge they were clocked about 90 ps after the port mean,
+and hold repair put chains of up to 15 buffers on each update input (run
+036).
+
+The cells are placed at a target density of 42%. At 55%, the spine's edges
+held 75 to 86% of their area in cells after the tree, and detailed routing
+left most of its violations there (run 036). Every cell also keeps one site
+free on each side at legalization, for pin access on M2.
 
 The top has 51,415 cells after synthesis (run 024), with 11,212 flops, against the
 hand-off sheet's estimate of 15,000. The difference is storage at the
@@ -892,10 +903,11 @@ three steps.
 2. Gated branches are lined up with the flop mean. A gate and the buffers
    under it put its flops up to 170 ps late, so every gate with at least 32
    flops that lies more than 40 ps after the mean gets its own buffer beside
-   it (a tap), driven from the ungated tree net whose arrival suits. The gates
-   of the primitive capture registers are tapped 40 ps ahead of the mean,
-   because the primitive ports have hold against the mean and setup against
-   610 ps of the cycle.
+   it (a tap), driven from the ungated tree net whose arrival suits. A gate
+   of port registers is tapped when it lies more than 15 ps from the mean
+   either way, because every port register must lie within 5% of the period
+   (46.9 ps) of the port registers' mean. Four rounds correct the taps, and
+   each gate keeps its best round.
 3. Each partition clock pin gets a tap beside it, driven so that the pin
    arrives at the flop mean less the partition's insertion delay, which is
    the mean of the minimum and maximum clock tree path arcs of the slow view

@@ -76,7 +76,11 @@ export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY         = 0.55
+# Run 036 left 7,835 detailed-route violations, most on M2 to M4 where the
+# spine's edges held 75 to 86% of their area in cells after the tree. A
+# lower density and one site each side of every cell give pin access room.
+export PLACE_DENSITY         = 0.42
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export POST_RESIZE_TCL       = $(COMMON_FLOW)/repair_timing.tcl
@@ -107,6 +111,9 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_i
 export MIN_CLK_ROUTING_LAYER  = M5
 export HOLD_SLACK_MARGIN      = 6
 export SETUP_SLACK_MARGIN     = 5
+# Cloned clock gates split a gated branch after the tree and left their
+# enable nets unbuffered, 4.4 ns of slew at sign-off (run 036).
+export SKIP_GATE_CLONING      = 1
 
 # ----------------------------------------------------------------------------
 # Routing and finishing

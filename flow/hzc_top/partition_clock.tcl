@@ -166,6 +166,7 @@ proc tap_connect {iterm name master want candidates x y} {
     [$buffer findITerm A] disconnect
   }
   [$buffer findITerm A] connect $best
+  return $best
 }
 
 # Register clock pins below a gate, through tree buffers
@@ -203,23 +204,30 @@ proc mean_arrival {pins} {
 # 029), so their hold paths from ungated flops and from the ports would need
 # thousands of hold buffers. Each gate with at least min_sinks flops that is
 # more than min_late_ps off the flop mean gets a tap from an earlier tree net.
-# Gates of registers that capture the given input ports are tapped lead_ps
-# ahead of the mean instead. Their ports have hold against the mean and
-# setup against a budget of most of the cycle, and a capture register later
-# than the mean left hold repair nothing to work with (run 029).
-proc gate_taps {buffer_master min_sinks min_late_ps ports lead_ps corner} {
+# Gates of port registers are tapped when they are more than port_ps off
+# the mean either way, since sign-off holds every port register to within
+# 5% of the period of their mean. Taps are corrected over four rounds and
+# each gate keeps the tree net of its best round. Run 036 kept its second
+# round, 104.3 ps off where the first was 70.3 ps.
+proc gate_taps {buffer_master min_sinks min_late_ps ports port_ps corner} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   set candidates [tap_candidates]
   set mean [mean_clock_arrival core $corner]
 
-  # registers behind the ports
+  # registers behind input ports and in front of output ports
   set port_registers [dict create]
   foreach port [get_ports $ports] {
-    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    if {[get_property $port direction] eq "input"} {
+      set pins [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set pins [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $pins {
       dict set port_registers [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
     }
   }
+  puts "gate_taps: [dict size $port_registers] port registers"
 
   # gates on the core tree only
   set core_nets [dict create $::partition_clock_root 1]
@@ -234,26 +242,31 @@ proc gate_taps {buffer_master min_sinks min_late_ps ports lead_ps corner} {
     set gated [[$inst findITerm GCLK] getNet]
     if {$clock eq "NULL" || $gated eq "NULL" || ![dict exists $core_nets [$clock getName]]} continue
     set sinks [gate_sinks $gated]
-    set goal $mean
+    set port_gate 0
     foreach sink $sinks {
       if {[dict exists $port_registers [string map {\\ {}} [file dirname $sink]]]} {
-        set goal [expr {$mean - $lead_ps}]
+        set port_gate 1
         break
       }
     }
-    set late [expr {[mean_arrival $sinks] - $goal}]
-    if {$goal == $mean && ([llength $sinks] < $min_sinks || $late < $min_late_ps)} continue
-    lappend gates [list $inst $sinks $goal [expr {[late_rise_arrival [$inst getName]/CLK] - $late}]]
-    puts [format "gate_taps: %-60s %5d flops %+6.1f ps from %.1f ps" [$inst getName] [llength $sinks] $late $goal]
+    set late [expr {[mean_arrival $sinks] - $mean}]
+    if {$port_gate && abs($late) < $port_ps} continue
+    if {!$port_gate && ([llength $sinks] < $min_sinks || $late < $min_late_ps)} continue
+    lappend gates [list $inst $sinks [expr {[late_rise_arrival [$inst getName]/CLK] - $late}]]
+    puts [format "gate_taps: %-60s %5d flops %+6.1f ps%s" [$inst getName] [llength $sinks] $late \
+      [expr {$port_gate ? ", port registers" : ""}]]
   }
   puts [format "gate_taps: %d gates to tap, flop mean %.1f ps" [llength $gates] $mean]
 
-  for {set round 0} {$round < 2} {incr round} {
+  set best [dict create]
+  for {set round 0} {$round < 4} {incr round} {
     set updated {}
+    set sources [dict create]
     foreach gate $gates {
-      lassign $gate inst sinks goal want
+      lassign $gate inst sinks want
       lassign [[$inst findITerm CLK] getAvgXY] found x y
-      tap_connect [$inst findITerm CLK] [$inst getName] $master $want $candidates $x $y
+      dict set sources [$inst getName] \
+        [tap_connect [$inst findITerm CLK] [$inst getName] $master $want $candidates $x $y]
     }
     global_connect
     detailed_placement
@@ -261,14 +274,32 @@ proc gate_taps {buffer_master min_sinks min_late_ps ports lead_ps corner} {
     sta::worst_slack_cmd max
     set worst 0.0
     foreach gate $gates {
-      lassign $gate inst sinks goal want
-      set late [expr {[mean_arrival $sinks] - $goal}]
+      lassign $gate inst sinks want
+      set name [$inst getName]
+      set late [expr {[mean_arrival $sinks] - $mean}]
       set worst [expr {max($worst, abs($late))}]
-      lappend updated [list $inst $sinks $goal [expr {$want - $late}]]
+      if {![dict exists $best $name] || abs($late) < [lindex [dict get $best $name] 0]} {
+        dict set best $name [list [expr {abs($late)}] [dict get $sources $name]]
+      }
+      lappend updated [list $inst $sinks [expr {$want - $late}]]
     }
     set gates $updated
-    puts [format "gate_taps: round %d, largest offset from the goal %.1f ps" $round $worst]
+    puts [format "gate_taps: round %d, largest offset from the mean %.1f ps" $round $worst]
   }
+
+  # best round of each gate
+  set worst 0.0
+  foreach gate $gates {
+    set name [[lindex $gate 0] getName]
+    lassign [dict get $best $name] offset source
+    set tap [$block findInst ${name}_tap]
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $source
+    set worst [expr {max($worst, $offset)}]
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  puts [format "gate_taps: best rounds kept, largest offset from the mean %.1f ps" $worst]
 }
 
 # Candidate tree net for a tap, the latest whose estimated arrival at the

@@ -9,7 +9,7 @@ channel_blockages_remove
 # from the clock tree path arcs of the slow view.
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
-gate_taps BUFx12f_ASAP7_75t_L 32 40.0 {prim_data* prim_valid} 40.0 slow
+gate_taps BUFx12f_ASAP7_75t_L 32 40.0 {prim_* res_* upd*} 15.0 slow
 partition_clock_attach BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_R \
   [view_insertion_ps $::env(PART_VIEWS)/hzc_part_slow.lib] slow
 
@@ -18,6 +18,8 @@ set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
+# The taps moved cells and loaded tree nets, so slew and load come first
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

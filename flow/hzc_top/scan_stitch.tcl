@@ -364,9 +364,16 @@ for {set column 0} {$column < 4} {incr column} {
 # The chain must not end on a synchronizer's first stage, so those flops
 # are moved to its head.
 set port_net [port_input_net {scan_in[16]}]
-set order    [chain_order $register_flops 0 0]
-set first    [lsearch -all -inline -glob $order *stage1*]
-set order    [concat $first [lsearch -all -inline -not -glob $order *stage1*]]
+set first    {}
+set rest     {}
+foreach flop [chain_order $register_flops 0 0] {
+  if {[string match *stage1* [$flop getName]]} {
+    lappend first $flop
+  } else {
+    lappend rest $flop
+  }
+}
+set order    [concat $first $rest]
 drive_port {scan_out[16]} [link_flops $order $port_net]
 dict set lengths 16 [llength $order]
 
