@@ -107,3 +107,6 @@ export POST_GLOBAL_ROUTE_TCL        = $(PART_FLOW)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS          = 1
+# The placement with the per-field forward selects kept 28 overflow, 17 on
+# M6, after the stock 30 congestion iterations, and none after 48 (run 039).
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
