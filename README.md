@@ -10,18 +10,20 @@ walker, the update router, the result collector and the register file. The
 partition, hzc_part, holds a quarter of one eye's depth store in four 64x256
 banks and one 128x64 coarse store, and is placed eight times.
 
-![Routed partition, run 035](runs/hzc_part_final.png)
+![Routed partition, run 039](runs/hzc_part_final.png)
 
 The design is **not signed off**. The partition (picture above) is routed
-to GDS on its 46% outline with no routing violation (run 035). Its whole
-sign-off run misses setup by 21.3 ps on four endpoints, hold by 4.2 ps on
-three, and the slew limit on 19 pins by up to 7 ps at SS, and passes every
-other check, gate-level simulation, DRC and LVS included. The top is placed
-with setup met, routed globally with no overflow, and detail-routed for two
-passes only, to a first GDS with 7,835 routing violations (run 036). Its
-first sign-off run (all groups but drc, bench, coverage and mutants) fails
-in twelve groups, listed under open items; gate-level simulation, IR, power
-and the SDC checks pass. The RTL is not frozen.
+to GDS on its 46% outline with no routing violation (run 039). Its whole
+sign-off run misses setup by 4.0 ps on two endpoints and hold by 6.8 ps on
+seven port endpoints at FF, and passes every other check, gate-level
+simulation, DRC, LVS and IR included. The top's first sign-off run (run 036,
+two detailed-route passes only) failed in twelve groups; with its crossings,
+reserved bits and partition scan inputs now listed in its configuration,
+structure, equiv and rtl pass on that layout. The top was placed again with
+its link registers in the spine and a lower density (run 038), and is routed
+globally with no overflow and -12.1 ps setup on global-route parasitics;
+its detailed route was still running at the time of this record. The RTL is
+not frozen.
 
 ## Targets and measured results
 
@@ -40,22 +42,22 @@ typical-only views and are estimates.
 | Partition tests per 1000 cycles, no updates | at least 990 | 998 | partition bench, throughput |
 | Coverage, lines and branches | at least 90% | 100% and 100% (partition), 100% and 100% (top, scan reset arm excluded) | signoff coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass on both levels; survivors listed under open items | signoff mutants |
-| Partition setup at SS, routed | no violation | -21.3 ps, 4 endpoints (bank-0 forward register, 149 loads, to response bits); best -3.7 ps (run 033) | sign-off run, run 035 |
-| Partition hold at SS and FF, routed | no violation | -4.2 ps (FF), 3 endpoints, req_data[6], req_valid and scan_in[1] | sign-off run, run 035 |
-| Partition slew at SS | within the library limit | 19 pins over 320 ps at SS (worst 327 ps), 43 at FF (worst 348 ps), on data nets | sign-off run, run 035 |
-| Partition DRC, LVS, IR (own level), gate-level simulation | clean, within 1%, pass | pass, pass, pass, pass | sign-off run, run 035 |
-| Partition port-register skew | within the command's limit | 34.2 ps (at most 46.9) | sign-off run, run 035 |
+| Partition setup at SS, routed | no violation | -4.0 ps, 2 endpoints (merged word to the coarse maximum tree); run 035: -21.3 ps from the single forward register | sign-off run, run 039 |
+| Partition hold at SS and FF, routed | no violation | -6.8 ps (FF), 7 endpoints, req_data[3], req_valid and rst_n to their pin registers; SS passes | sign-off run, run 039 |
+| Partition slew at SS | within the library limit | no pin over at any corner (run 035: 19 at SS) | sign-off run, run 039 |
+| Partition DRC, LVS, IR (own level), gate-level simulation | clean, within 1%, pass | pass, pass, 0.52%, pass | sign-off run, run 039 |
+| Partition port-register skew | within the command's limit | 29.5 ps (at most 46.9) | sign-off run, run 039 |
 | SRAM clock ahead of the flops' mean | about 50 ps | 76 to 89 ps, with the buffer at the SRAMs' centre | runs 033 and 035 |
-| Top setup at SS after placement | worst slack at least -47 ps | +1.3 ps, with the counts and register file gathered in strips (run 032: -607.8 ps) | run 036 |
-| Top setup and hold at SS and FF after its tree | no violation | setup -41.8 ps, hold -34.1 ps after 6,144 hold buffers, on the routed partition's views | run 036 |
+| Top setup at SS after placement | worst slack at least -47 ps | -143.2 ps on the walker-credit to prim_ready path at density 0.42 (run 036: +1.3 ps at 0.55) | run 038 |
+| Top setup and hold at SS and FF after its tree | no violation | setup -119.3 ps, hold -21.9 ps after 4,325 hold buffers (run 036: -41.8 and -34.1 ps after 6,144); -12.1 and -8.2 ps on global-route parasitics | run 038 |
 | Top setup and hold, SS and FF, routed | no violation | setup -155.2 ps at SS (195 endpoints, update link inputs, no repair after global routing), hold -9.8 ps at FF (56 endpoints), on a route with 7,835 violations | sign-off run, run 036 |
 | Partition utilization at floorplan | 46% | 45.9% (45.7% after placement) | floorplan check, run 032 |
 | Partition outline | 1.5:1 | 128.304 x 191.160 um die (runs up to 031: 123.984 x 184.950 um) | specification, section 10.1 |
 | Top outline | about 1.4:1, channels at most 12 um | 596.754 x 424.710 um die (1.41), 10.4 um channels | specification, section 10.2 |
 | SLVT share | at most 32% of cells | 9.1% (partition, placed), 9.3% (top, placed, run 024) | own check |
-| ECO 1 reserve | at least 150 ps at SS | -32.4 ps on the worst field's write select with the ECO gate; bank read at least +247.9 ps and loop at least +111.2 ps through the compare | make eco1-reserve, run 035 |
+| ECO 1 reserve | at least 150 ps at SS | -107.1 ps on the worst field's write select with the ECO gate; bank read at least +142.0 ps and loop at least +163.2 ps through the compare (run 035: -32.4 ps) | make eco1-reserve, run 039 |
 | Static IR drop, partition plus top | at most 3% | 2.34% VDD, 2.14% VSS (top 1.58% and 1.62%, partition 0.76% and 0.52%), placed, default activity, 50 um bump array, first outline | own check, run 023 |
-| Port budgets 610, 420, 375 ps and 5 ns | met at sign-off | partition port budgets pass (run 035); top update link inputs miss by up to 155.2 ps (run 036) | sign-off runs, runs 035 and 036 |
+| Port budgets 610, 420, 375 ps and 5 ns | met at sign-off | partition port budgets pass (run 039); top update link inputs miss by up to 155.2 ps (run 036) | sign-off runs, runs 039 and 036 |
 
 ## Tools
 
@@ -107,44 +109,44 @@ it (runs 034 and 036).
 
 ## Open items
 
-- Partition timing (run 035): setup misses by 21.3 ps on four endpoints,
-  all from the bank-0 forward register, which drives 149 loads through two
-  placement buffers, to response bits (the same family read -3.4 ps in
-  run 033); hold misses by 4.2 ps on three input ports (req_data[6], req_valid and scan_in[1]); 19 pins exceed
-  the slew limit at SS by up to 7 ps (43 at FF, up to 28 ps), although slew
-  is repaired with a 10% margin on global-route parasitics. A repair round
-  on the routed database with a new detailed route (run 037) gained no
-  slack and lost nine M2 wires in its GDS, and was dropped. The forward
-  register's fanout is an RTL cause, not yet changed.
-- ECO 1 reserve: -32.4 ps on the routed partition against 150 ps (run 035;
-  -119.9 ps in run 033). The bank-read path keeps at least +247.9 ps and
-  the forwarding loop +111.2 ps.
-- Top clock tree (run 036): the gates' taps leave the largest gate 104.3 ps
-  off the flop mean after their second round (70.3 ps after the first, which
-  the step does not keep), u_part3's clock is 78 ps late for want of an
-  earlier tree net, and hold repair needed 6,144 buffers (-34.1 ps left,
-  setup -41.8 ps).
-- Top routing (run 036): the stock global-route step stops in its
-  incremental routes (GRT-0183), so the top is routed globally once,
-  without repair. Detailed routing takes 75 minutes a pass on 5 threads and
-  was stopped after two passes with 7,835 violations, most over the
-  gathered strips in the spine.
-- Top sign-off (run 036) fails in twelve groups: size (47,048 cells against
-  45,000), crossings (control and snapshot handshakes not yet listed, and
-  the regclk chain ends on a reset synchronizer's first stage), structure
-  (31 unread register-port inputs not listed), equiv and rtl (partition
-  scan inputs stitched after synthesis), macros (the top was floorplanned
-  with an earlier partition abstract), routing and lvs (the unfinished
-  route), slack (-155.2 ps setup, -9.8 ps hold), clocks (port-register
-  skew 91 ps at the update link registers, clock slew 139 ps at TT) and
-  electrical (590 slew pins); goals because bench was not part of that run.
-  DRC of the top was stopped after 168 of 516 windows (78 minutes).
+- Partition timing (run 039): setup misses by 4.0 ps on two endpoints in
+  the merge unit's coarse maximum tree, and hold by 6.8 ps at FF on seven
+  port endpoints (req_data[3], req_valid, rst_n), where the port hold step
+  gives a pin buffers only while its setup slack keeps 35 ps a buffer. A
+  repair round on a routed database with a new detailed route (run 037)
+  gained no slack and lost nine M2 wires in its GDS, and was dropped.
+- ECO 1 reserve: -107.1 ps on the routed partition against 150 ps (run 039;
+  -32.4 ps in run 035 on another placement), and the bank-read path through
+  the compares keeps only 142.0 ps in one field.
+- Top clock tree (run 038): the gates' taps keep their best round, but the
+  later rounds do not converge (92.2 ps off the mean after the first, up to
+  246.8 ps after the next), the primitive box registers' gated branch
+  reaches 735 ps against a mean of 549 ps, and hold repair needed 4,325
+  buffers. The east column's clock pins are 142 ps late for want of an
+  early tree net near them; a longer tap reach and a buffered chain, each
+  tried once, did worse. The east column needs its own branch, planned
+  before the tree is built.
+- Top placement (run 038): the walker's credit counters sit near the
+  middle of the spine, and their path to prim_ready crosses it twice
+  (-143.2 ps after placement, -12.1 ps on global-route parasitics).
+- Top routing: the stock global-route step stops in its incremental routes
+  (GRT-0183), so the top is routed globally once, without repair. Detailed
+  routing takes about 50 minutes for its first pass on 8 threads; run 038
+  went from 29,696 to 5,756 violations in three passes and was still
+  running at the time of this record.
+- Top sign-off: run 036, the only routed top signed off so far, fails in
+  size (47,048 cells against 45,000), crossings (the regclk chain ended on a
+  reset synchronizer's first stage, fixed in the flow from run 038), macros
+  (an earlier partition abstract), routing and lvs (the unfinished route),
+  slack (-155.2 ps setup, -9.8 ps hold), clocks (port-register skew 91 ps,
+  clock slew 139 ps at TT) and electrical (590 slew pins); structure,
+  equiv and rtl pass on it with the present configuration. DRC of the top
+  was stopped after 168 of 516 windows (78 minutes).
 - Flat timing across the routed levels (run 036) misses setup by 113.1 ps
   at SS (83.3 ps at an endpoint inside a partition) and hold by 22.0 ps at
-  FF. The top has no views. The scan shift check (17
-  chains) and the four-state check pass on its netlist after the tree (run
-  036) with the routed partition of run 035, and not yet on the routed top.
-  The RTL is not frozen.
+  FF. The top has no views. The scan shift check (17 chains) and the
+  four-state check pass on run 038's top after global routing, with the
+  routed partition of run 035. The RTL is not frozen.
 - Synthesis merges the top's per-partition reset copies into one flop, so
   two partitions share one reset driver; the specification's one copy per
   partition is not in the netlist.
@@ -166,6 +168,6 @@ it (runs 034 and 036).
 - The top bench's runs take about 58 s in all, over the 40 s at which the
   sign-off command notes that gate-level and mutant runs slow down.
 - Top cell count (51,415 after synthesis) is above the plan's 15,000
-  (storage at the chosen depths), and the partition's 32,714 above 24,000.
+  (storage at the chosen depths), and the partition's 32,921 above 24,000.
 - Misses stand in signoff/pending with their figures. ECO 1, ECO 2 and the
   release are not started.
