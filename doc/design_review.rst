@@ -53,7 +53,8 @@ directed cases of the partition testbench, and all of them pass.
        paths in the merge unit and inputs of banks 2 and 3 and the coarse
        store (-8.2 ps worst at an SRAM); on the routed partitions of runs
        033 and 035 the SRAM clocks are 76 to 89 ps ahead and FF hold misses
-       only on two or three port paths, by up to 4.2 ps
+       only on two or three port paths, by up to 4.2 ps, and on run 039 on
+       seven port paths, by up to 6.8 ps
      - partial
    * - R3
      - Updates A (bank 0, word 5), B (bank 0, word 9) and C (bank 0, word 5,
@@ -82,8 +83,9 @@ directed cases of the partition testbench, and all of them pass.
        make eco1-reserve) +54.8 ps and +242.5 ps through the compare and
        -158.4 ps on the worst field's ECO path; on run 033 at least
        +252.0 ps and +116.1 ps, and -119.9 ps on the ECO path; on run 035
-       at least +247.9 ps and +111.2 ps, and -32.4 ps on the ECO path, so
-       the reserve is not met
+       at least +247.9 ps and +111.2 ps, and -32.4 ps on the ECO path; on
+       run 039 at least +142.0 ps and +163.2 ps, and -107.1 ps on the ECO
+       path, so the reserve is not met
      - open
    * - R5
      - A test needed all five memories in one cycle and updates had
