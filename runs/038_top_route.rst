@@ -1,0 +1,105 @@
+.. ============================================================================
+.. 038_top_route.rst : top with link registers in the spine, lower density
+.. ============================================================================
+
+038 Top with link registers in the spine and lower density
+==========================================================
+
+Run 038 placed the top again from its floorplan, with the routed partition
+views of run 035, after the first top sign-off run (run 036) had traced its
+main failures to the placement and the tree.
+
+Causes read in run 036. The update-link inputs missed setup by up to
+155.2 ps because each carried a chain of up to 15 hold buffers. Their
+capture registers stood at the die edge in the channel mouths, clocked about
+90 ps after the port registers' mean, and hold repair against input delays
+counted from that mean put the buffers in. The worst slew (4.465 ns) was on
+clock gates that timing repair had cloned, whose enables were never
+buffered. Most detailed-route violations lay where the spine's edges held 75
+to 86% of their area in cells after the tree (10 x 5 um bins, read on the
+database after the tree).
+
+Changes (commit 5f96f91):
+
+=====================================  =========================================
+Step                                   Change
+=====================================  =========================================
+move_off_partitions                    link registers in the channel mouths go
+                                       to the spine end of the channel
+gate_taps                              gates of port registers (prim, res, upd)
+                                       tapped when more than 15 ps off the mean
+                                       either way; four rounds, best kept
+configuration                          SKIP_GATE_CLONING = 1; repair_design
+                                       before repair_timing after the tree
+configuration                          PLACE_DENSITY 0.55 to 0.42; one site of
+                                       padding at legalization
+scan_stitch                            regclk chain's synchronizer first stages
+                                       at its head (the match had been made on
+                                       object handles and never hit)
+=====================================  =========================================
+
+Placement (8 threads, 30 minutes of global placement). The link capture
+registers now lie along the spine's edges (g_link[0] at y = 194 to 202 um,
+where run 036 had them from y = 3 um). Setup after placement is -143.2 ps on
+one path family, from the walker's credit counters to prim_ready. The
+counters sit near the middle of the spine (x = 337 um), pulled there by the
+eight partitions' credit pins, and the path crosses the spine twice::
+
+    _48384_/Y   (AND2x2)   338.2 214.4 um
+    _48386_/Y   (AO32x2)    49.0 215.7 um
+    _48387_/Y   (OR3x1)    336.2 216.8 um
+    prim_ready  (SDFHx1)    47.2 212.8 um
+
+In run 036 the same path passed after placement with the counters at
+x = 301 um.
+
+Tree (8 threads, 29 minutes). The gate taps left the largest gate 92.2 ps
+off the mean after the first round, and 246.8, 232.2 and 193.6 ps after the
+next three, so every gate kept its first round. Hold repair found 3,555
+endpoints (run 036: 4,749) and inserted 4,325 hold buffers (6,144), the worst
+at the primitive box registers, whose gated branch reaches 735 ps against a
+mean of 549 ps. The partition clock pins came within 8 ps of their target in
+the west and middle columns, and u_part3 and u_part7 142 ps late for want of
+an early enough tree net near the east end. After repair, setup is -119.3 ps
+(the prim_ready path) and hold -21.9 ps.
+
+Two trials of the east column's feed, each a tree step on one thread from
+this placement, were not adopted. Letting the tap reach 400 um for an early
+net left u_part3 at +197 ps, since a long unbuffered tap wire is slower than
+its estimate. A chain of buffers every 60 um from an early tree net, tried
+on pins still over 40 ps late after a round, missed its estimate by 60 to
+80 ps and left four columns 44 to 70 ps late. The east column needs its own
+branch of the tree, planned before the tree is built.
+
+Global routing (8 threads, 22 minutes). The one-pass script reached no
+overflow after 26 extra iterations::
+
+    M6             1257397        262241           20.86%             0 /  0 /  0
+    Total          9577856       1732466           18.09%             0 /  0 /  0
+
+It read setup -12.1 ps and hold -8.2 ps on global-route parasitics, against
+-129.8 ps and +1.2 ps in run 036.
+
+Detailed routing (8 threads). The first pass took 53 minutes and ended at
+29,696 violations (run 036: 31,629). The next passes ran as follows, the
+later ones in a few minutes each:
+
+====  ==========
+Pass  Violations
+====  ==========
+0     29,696
+1     6,946
+2     5,756
+3     925
+4     367
+5     211
+6     201
+7     132
+8     112
+9     91
+====  ==========
+
+The route was still running at the time of this record, so fill, GDS and
+sign-off had not been run on it. The project's scan shift simulation (17
+chains, longest 2,801 flops) and four-state reset run pass on its
+global-route database with the routed partition of run 035.
