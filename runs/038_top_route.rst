@@ -81,25 +81,32 @@ It read setup -12.1 ps and hold -8.2 ps on global-route parasitics, against
 -129.8 ps and +1.2 ps in run 036.
 
 Detailed routing (8 threads). The first pass took 53 minutes and ended at
-29,696 violations (run 036: 31,629). The next passes ran as follows, the
-later ones in a few minutes each:
+29,696 violations (run 036: 31,629). The count after each pass is given
+below. Passes 10 and 11 each spent about 30 minutes on one worker thread,
+and from pass 16 on the count stayed at 9, with each pass taking about
+three minutes.
 
-====  ==========
-Pass  Violations
-====  ==========
-0     29,696
-1     6,946
-2     5,756
-3     925
-4     367
-5     211
-6     201
-7     132
-8     112
-9     91
-====  ==========
+====  ==========  ====  ==========  ====  ==========
+Pass  Violations  Pass  Violations  Pass  Violations
+====  ==========  ====  ==========  ====  ==========
+0     29,696      7     132         14    14
+1     6,946       8     112         15    10
+2     5,756       9     91          16    9
+3     925         10    64          17    9
+4     367         11    53          18    9
+5     211         12    29
+6     201         13    14
+====  ==========  ====  ==========  ====  ==========
 
-The route was still running at the time of this record, so fill, GDS and
-sign-off had not been run on it. The project's scan shift simulation (17
-chains, longest 2,801 flops) and four-state reset run pass on its
-global-route database with the routed partition of run 035.
+The route was still running at the time of this record, with up to 64
+passes allowed, so fill, GDS and sign-off had not been run on it. The next
+top run should bound the passes, so that the database is written. The
+project's scan shift simulation (17 chains, longest 2,801 flops) and
+four-state reset run pass on its global-route database with the routed
+partition of run 035.
+
+Density. A copy of this run's placement at the former density of 0.55, with
+the same padding and link registers in the spine (6 threads), placed with
+setup met (+0.5 ps after placement repair, against -143.2 ps at 0.42). The
+walker-credit path is therefore a result of the lower density, and the next
+top run should place at 0.55 and judge the route's pin access there.

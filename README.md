@@ -22,8 +22,8 @@ reserved bits and partition scan inputs now listed in its configuration,
 structure, equiv and rtl pass on that layout. The top was placed again with
 its link registers in the spine and a lower density (run 038), and is routed
 globally with no overflow and -12.1 ps setup on global-route parasitics;
-its detailed route was still running at the time of this record. The RTL is
-not frozen.
+its detailed route was down to 9 violations and still running at the time of
+this record. The RTL is not frozen.
 
 ## Targets and measured results
 
@@ -132,8 +132,10 @@ it (runs 034 and 036).
 - Top routing: the stock global-route step stops in its incremental routes
   (GRT-0183), so the top is routed globally once, without repair. Detailed
   routing takes about 50 minutes for its first pass on 8 threads; run 038
-  went from 29,696 to 5,756 violations in three passes and was still
-  running at the time of this record.
+  went from 29,696 violations to 9 in seventeen passes and stayed there,
+  still running with no database written at the time of this record. The
+  same placement at the former density of 0.55 places with setup met, so
+  the walker-credit path below comes from the lower density.
 - Top sign-off: run 036, the only routed top signed off so far, fails in
   size (47,048 cells against 45,000), crossings (the regclk chain ended on a
   reset synchronizer's first stage, fixed in the flow from run 038), macros
