@@ -135,7 +135,7 @@ it (runs 034 and 036).
   went from 29,696 violations to 9 in seventeen passes and stayed there,
   still running with no database written at the time of this record. The
   same placement at the former density of 0.55 places with setup met, so
-  the walker-credit path below comes from the lower density.
+  the walker-credit path above comes from the lower density.
 - Top sign-off: run 036, the only routed top signed off so far, fails in
   size (47,048 cells against 45,000), crossings (the regclk chain ended on a
   reset synchronizer's first stage, fixed in the flow from run 038), macros
