@@ -82,20 +82,22 @@ It read setup -12.1 ps and hold -8.2 ps on global-route parasitics, against
 
 Detailed routing (8 threads). The first pass took 53 minutes and ended at
 29,696 violations (run 036: 31,629). The count after each pass is given
-below. Passes 10 and 11 each spent about 30 minutes on one worker thread,
-and from pass 16 on the count stayed at 9, with each pass taking about
+below. Pass 10 spent about 30 minutes on one worker thread,
+and from pass 16 on the count fell only to 4, with each pass taking about
 three minutes.
 
 ====  ==========  ====  ==========  ====  ==========
 Pass  Violations  Pass  Violations  Pass  Violations
 ====  ==========  ====  ==========  ====  ==========
-0     29,696      7     132         14    14
-1     6,946       8     112         15    10
-2     5,756       9     91          16    9
-3     925         10    64          17    9
-4     367         11    53          18    9
-5     211         12    29
-6     201         13    14
+0     29,696      9     91          18    9
+1     6,946       10    64          19    5
+2     5,756       11    53          20    4
+3     925         12    29          21    4
+4     367         13    14          22    4
+5     211         14    14          23    4
+6     201         15    10          24    4
+7     132         16    9
+8     112         17    9
 ====  ==========  ====  ==========  ====  ==========
 
 The route was still running at the time of this record, with up to 64
@@ -107,6 +109,8 @@ partition of run 035.
 
 Density. A copy of this run's placement at the former density of 0.55, with
 the same padding and link registers in the spine (6 threads), placed with
-setup met (+0.5 ps after placement repair, against -143.2 ps at 0.42). The
-walker-credit path is therefore a result of the lower density, and the next
-top run should place at 0.55 and judge the route's pin access there.
+setup met (+0.5 ps after placement repair, against -143.2 ps at 0.42). After
+its tree and repair (same steps) setup was +3.7 ps and hold -5.2 ps, with
+5,332 hold buffers, and the east column's pins were again 141 to 142 ps late.
+The walker-credit path is therefore a result of the lower density, and the
+next top run should place at 0.55 and judge the route's pin access there.

@@ -22,7 +22,7 @@ reserved bits and partition scan inputs now listed in its configuration,
 structure, equiv and rtl pass on that layout. The top was placed again with
 its link registers in the spine and a lower density (run 038), and is routed
 globally with no overflow and -12.1 ps setup on global-route parasitics;
-its detailed route was down to 9 violations and still running at the time of
+its detailed route was down to 4 violations and still running at the time of
 this record. The RTL is not frozen.
 
 ## Targets and measured results
@@ -132,7 +132,7 @@ it (runs 034 and 036).
 - Top routing: the stock global-route step stops in its incremental routes
   (GRT-0183), so the top is routed globally once, without repair. Detailed
   routing takes about 50 minutes for its first pass on 8 threads; run 038
-  went from 29,696 violations to 9 in seventeen passes and stayed there,
+  went from 29,696 violations to 4 in 21 passes and stayed there,
   still running with no database written at the time of this record. The
   same placement at the former density of 0.55 places with setup met, so
   the walker-credit path above comes from the lower density.
