@@ -804,10 +804,12 @@ Placed at the die edge they were clocked about 90 ps after the port mean,
 and hold repair put chains of up to 15 buffers on each update input (run
 036).
 
-The cells are placed at a target density of 42%. At 55%, the spine's edges
-held 75 to 86% of their area in cells after the tree, and detailed routing
-left most of its violations there (run 036). Every cell also keeps one site
-free on each side at legalization, for pin access on M2.
+The cells are placed at a target density of 55%, and every cell keeps one
+site free on each side at legalization, for pin access on M2. The spine's
+edges held 75 to 86% of their area in cells after the tree, and detailed
+routing left most of its violations there (run 036). A density of 42% left
+about as many after two passes and put the walker's credit counters in the
+middle of the spine, 143 ps short of setup after placement (run 038).
 
 The top has 51,415 cells after synthesis (run 024), with 11,212 flops, against the
 hand-off sheet's estimate of 15,000. The difference is storage at the

@@ -77,9 +77,12 @@ export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 # Run 036 left 7,835 detailed-route violations, most on M2 to M4 where the
-# spine's edges held 75 to 86% of their area in cells after the tree. A
-# lower density and one site each side of every cell give pin access room.
-export PLACE_DENSITY         = 0.42
+# spine's edges held 75 to 86% of their area in cells after the tree. One
+# site each side of every cell gives pin access room. A density of 0.42
+# left 6,946 after the same two passes and put the walker's credit counters
+# mid-spine, -143.2 ps after placement, where 0.55 placed with setup met
+# (run 038).
+export PLACE_DENSITY         = 0.55
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
