@@ -126,16 +126,16 @@ it (runs 034 and 036).
   early tree net near them; a longer tap reach and a buffered chain, each
   tried once, did worse. The east column needs its own branch, planned
   before the tree is built.
-- Top placement (run 038): the walker's credit counters sit near the
-  middle of the spine, and their path to prim_ready crosses it twice
-  (-143.2 ps after placement, -12.1 ps on global-route parasitics).
+- Top placement (run 038, density 0.42): the walker's credit counters sit
+  near the middle of the spine, and their path to prim_ready crosses it
+  twice (-143.2 ps after placement, -12.1 ps on global-route parasitics).
+  A copy at 0.55 placed with setup met (+3.7 ps after its tree), and the
+  flow places at 0.55 again.
 - Top routing: the stock global-route step stops in its incremental routes
   (GRT-0183), so the top is routed globally once, without repair. Detailed
   routing takes about 50 minutes for its first pass on 8 threads; run 038
   went from 29,696 violations to 4 in 21 passes and stayed there,
-  still running with no database written at the time of this record. The
-  same placement at the former density of 0.55 places with setup met, so
-  the walker-credit path above comes from the lower density.
+  still running with no database written at the time of this record.
 - Top sign-off: run 036, the only routed top signed off so far, fails in
   size (47,048 cells against 45,000), crossings (the regclk chain ended on a
   reset synchronizer's first stage, fixed in the flow from run 038), macros
