@@ -81,31 +81,53 @@ It read setup -12.1 ps and hold -8.2 ps on global-route parasitics, against
 -129.8 ps and +1.2 ps in run 036.
 
 Detailed routing (8 threads). The first pass took 53 minutes and ended at
-29,696 violations (run 036: 31,629). The count after each pass is given
-below. Pass 10 spent about 30 minutes on one worker thread,
-and from pass 16 on the count fell only to 4, with each pass taking about
-three minutes.
+29,696 violations (run 036: 31,629). The route reached no violation after
+31 passes in 5 h 12 min. Pass 10 spent about 30 minutes on one worker
+thread, and passes 20 to 29 held at 4 violations, about three minutes each.
 
-====  ==========  ====  ==========  ====  ==========
-Pass  Violations  Pass  Violations  Pass  Violations
-====  ==========  ====  ==========  ====  ==========
-0     29,696      9     91          18    9
-1     6,946       10    64          19    5
-2     5,756       11    53          20    4
-3     925         12    29          21    4
-4     367         13    14          22    4
-5     211         14    14          23    4
-6     201         15    10          24    4
-7     132         16    9
-8     112         17    9
-====  ==========  ====  ==========  ====  ==========
+========  ==========  ========  ==========  ========  ==========
+Pass      Violations  Pass      Violations  Pass      Violations
+========  ==========  ========  ==========  ========  ==========
+0         29,696      7         132         14        14
+1         6,946       8         112         15        10
+2         5,756       9         91          16 to 18  9
+3         925         10        64          19        5
+4         367         11        53          20 to 29  4
+5         211         12        29          30        0
+6         201         13        14
+========  ==========  ========  ==========  ========  ==========
 
-The route was still running at the time of this record, with up to 64
-passes allowed, so fill, GDS and sign-off had not been run on it. The next
-top run should bound the passes, so that the database is written. The
-project's scan shift simulation (17 chains, longest 2,801 flops) and
-four-state reset run pass on its global-route database with the routed
-partition of run 035.
+Fill, the final report and the GDS (with the partition GDS of run 035)
+followed. The project's scan shift simulation (17 chains, longest 2,801
+flops) and four-state reset run pass on its global-route database with the
+routed partition of run 035.
+
+Sign-off. A run of the groups that this layout changes (size, structure,
+crossings, routing, slack, clocks, electrical) was made at the end of the
+session; equiv, rtl, macros, lvs, ir, gatesim, drc and the others were not
+run on it. Structure passes, and crossings passes once its pending row is
+removed, since the regclk chain no longer ends on a synchronizer's first
+stage. The others:
+
+==============  ==============================  ==============================
+Group           Run 036                         Run 038
+==============  ==============================  ==============================
+slack, setup    -155.2 ps at SS, 195 endpoints  -169.0 ps at SS, 308 endpoints
+                (update link inputs)            (event counters in the strip)
+slack, hold     -9.8 ps at FF, 56 endpoints     -16.5 ps at FF, 193 endpoints
+                                                (primitive capture registers)
+port skew, SS   91.1 ps, 1,500 of 1,567 over    98.4 ps, 179 of 1,566 over
+                                                (upd_link_up early)
+clock slew, TT  139 ps, 22 pins                 112 ps, 12 pins
+slew pins, SS   590, worst 4.465 ns             545, worst 1.035 ns
+==============  ==============================  ==============================
+
+The setup miss moved from the update links to the event counters in the
+gathered strip (u_core_regs.g_counter[4].count to carry), and 545 pins over
+the slew limit show that nets changed after global routing went unrepaired
+here too; the global-route estimate of -12.1 ps did not hold. The hold
+misses at FF are the primitive capture registers, whose gate is tapped to
+the mean, against the minimum input delay of 0.
 
 Density. A copy of this run's placement at the former density of 0.55, with
 the same padding and link registers in the spine (6 threads), placed with

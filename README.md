@@ -20,10 +20,11 @@ simulation, DRC, LVS and IR included. The top's first sign-off run (run 036,
 two detailed-route passes only) failed in twelve groups; with its crossings,
 reserved bits and partition scan inputs now listed in its configuration,
 structure, equiv and rtl pass on that layout. The top was placed again with
-its link registers in the spine and a lower density (run 038), and is routed
-globally with no overflow and -12.1 ps setup on global-route parasitics;
-its detailed route was down to 4 violations and still running at the time of
-this record. The RTL is not frozen.
+its link registers in the spine and a lower density (run 038), and routed
+to GDS with no router violation. A sign-off run of the groups that this
+layout changes misses setup by 169.0 ps and hold by 16.5 ps, port-register
+skew by 51.5 ps and the slew limit on 545 pins; structure and crossings
+pass. The RTL is not frozen.
 
 ## Targets and measured results
 
@@ -50,14 +51,14 @@ typical-only views and are estimates.
 | SRAM clock ahead of the flops' mean | about 50 ps | 76 to 89 ps, with the buffer at the SRAMs' centre | runs 033 and 035 |
 | Top setup at SS after placement | worst slack at least -47 ps | -143.2 ps on the walker-credit to prim_ready path at density 0.42 (run 036: +1.3 ps at 0.55) | run 038 |
 | Top setup and hold at SS and FF after its tree | no violation | setup -119.3 ps, hold -21.9 ps after 4,325 hold buffers (run 036: -41.8 and -34.1 ps after 6,144); -12.1 and -8.2 ps on global-route parasitics | run 038 |
-| Top setup and hold, SS and FF, routed | no violation | setup -155.2 ps at SS (195 endpoints, update link inputs, no repair after global routing), hold -9.8 ps at FF (56 endpoints), on a route with 7,835 violations | sign-off run, run 036 |
+| Top setup and hold, SS and FF, routed | no violation | setup -169.0 ps at SS (308 endpoints, event counters, no repair after global routing), hold -16.5 ps at FF (193 endpoints, primitive capture registers) | sign-off run (subset), run 038 |
 | Partition utilization at floorplan | 46% | 45.9% (45.7% after placement) | floorplan check, run 032 |
 | Partition outline | 1.5:1 | 128.304 x 191.160 um die (runs up to 031: 123.984 x 184.950 um) | specification, section 10.1 |
 | Top outline | about 1.4:1, channels at most 12 um | 596.754 x 424.710 um die (1.41), 10.4 um channels | specification, section 10.2 |
 | SLVT share | at most 32% of cells | 9.1% (partition, placed), 9.3% (top, placed, run 024) | own check |
 | ECO 1 reserve | at least 150 ps at SS | -107.1 ps on the worst field's write select with the ECO gate; bank read at least +142.0 ps and loop at least +163.2 ps through the compare (run 035: -32.4 ps) | make eco1-reserve, run 039 |
 | Static IR drop, partition plus top | at most 3% | 2.34% VDD, 2.14% VSS (top 1.58% and 1.62%, partition 0.76% and 0.52%), placed, default activity, 50 um bump array, first outline | own check, run 023 |
-| Port budgets 610, 420, 375 ps and 5 ns | met at sign-off | partition port budgets pass (run 039); top update link inputs miss by up to 155.2 ps (run 036) | sign-off runs, runs 039 and 036 |
+| Port budgets 610, 420, 375 ps and 5 ns | met at sign-off | partition port budgets pass (run 039); top primitive inputs miss hold at FF by up to 16.5 ps (run 038) | sign-off runs, runs 039 and 038 |
 
 ## Tools
 
@@ -132,18 +133,20 @@ it (runs 034 and 036).
   A copy at 0.55 placed with setup met (+3.7 ps after its tree), and the
   flow places at 0.55 again.
 - Top routing: the stock global-route step stops in its incremental routes
-  (GRT-0183), so the top is routed globally once, without repair. Detailed
-  routing takes about 50 minutes for its first pass on 8 threads; run 038
-  went from 29,696 violations to 4 in 21 passes and stayed there,
-  still running with no database written at the time of this record.
-- Top sign-off: run 036, the only routed top signed off so far, fails in
-  size (47,048 cells against 45,000), crossings (the regclk chain ended on a
-  reset synchronizer's first stage, fixed in the flow from run 038), macros
-  (an earlier partition abstract), routing and lvs (the unfinished route),
-  slack (-155.2 ps setup, -9.8 ps hold), clocks (port-register skew 91 ps,
-  clock slew 139 ps at TT) and electrical (590 slew pins); structure,
-  equiv and rtl pass on it with the present configuration. DRC of the top
-  was stopped after 168 of 516 windows (78 minutes).
+  (GRT-0183), so the top is routed globally once, without repair, and
+  nothing repairs the nets that change after it: run 038 read -12.1 ps
+  setup on global-route parasitics and -169.0 ps at sign-off, with 545 slew
+  pins. Detailed routing took 31 passes and 5 h 12 min on 8 threads.
+- Top sign-off: run 038 (size, structure, crossings, slack, clocks and
+  electrical only) misses size (47,048 cells against 45,000), slack
+  (-169.0 ps setup at SS on the event counters, -16.5 ps hold at FF on the
+  primitive capture registers), clocks (port-register skew 98.4 ps with 179
+  registers over, clock slew 112 ps at TT on 12 pins) and electrical (545
+  slew pins, 1.035 ns worst). Run 036, the last top signed off in more
+  groups, also failed macros (an earlier partition abstract) and routing
+  and lvs (its unfinished route); equiv and rtl pass on it with the present
+  configuration. DRC of the top was stopped after 168 of 516 windows (78
+  minutes) on run 036 and was not run on run 038.
 - Flat timing across the routed levels (run 036) misses setup by 113.1 ps
   at SS (83.3 ps at an endpoint inside a partition) and hold by 22.0 ps at
   FF. The top has no views. The scan shift check (17 chains) and the
