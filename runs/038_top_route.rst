@@ -98,16 +98,16 @@ Pass      Violations  Pass      Violations  Pass      Violations
 ========  ==========  ========  ==========  ========  ==========
 
 Fill, the final report and the GDS (with the partition GDS of run 035)
-followed. The project's scan shift simulation (17 chains, longest 2,801
+followed (runs/hzc_top_final.png). The project's scan shift simulation (17 chains, longest 2,801
 flops) and four-state reset run pass on its global-route database with the
 routed partition of run 035.
 
 Sign-off. A run of the groups that this layout changes (size, structure,
 crossings, routing, slack, clocks, electrical) was made at the end of the
 session; equiv, rtl, macros, lvs, ir, gatesim, drc and the others were not
-run on it. Structure passes, and crossings passes once its pending row is
+run on it. Structure and routing pass, and crossings passes once its pending row is
 removed, since the regclk chain no longer ends on a synchronizer's first
-stage. The others:
+stage; the routing row was removed too. The others:
 
 ==============  ==============================  ==============================
 Group           Run 036                         Run 038
