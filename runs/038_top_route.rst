@@ -98,16 +98,16 @@ Pass      Violations  Pass      Violations  Pass      Violations
 ========  ==========  ========  ==========  ========  ==========
 
 Fill, the final report and the GDS (with the partition GDS of run 035)
-followed (runs/hzc_top_final.png). The project's scan shift simulation (17 chains, longest 2,801
-flops) and four-state reset run pass on its global-route database with the
-routed partition of run 035.
+followed (runs/hzc_top_final.png). The project's scan shift simulation (17
+chains, longest 2,801 flops) and four-state reset run pass on its
+global-route database with the routed partition of run 035.
 
 Sign-off. A run of the groups that this layout changes (size, structure,
 crossings, routing, slack, clocks, electrical) was made at the end of the
 session; equiv, rtl, macros, lvs, ir, gatesim, drc and the others were not
-run on it. Structure and routing pass, and crossings passes once its pending row is
-removed, since the regclk chain no longer ends on a synchronizer's first
-stage; the routing row was removed too. The others:
+run on it. Structure and routing pass, and crossings passes once its
+pending row is removed, since the regclk chain no longer ends on a
+synchronizer's first stage; the routing row was removed too. The others:
 
 ==============  ==============================  ==============================
 Group           Run 036                         Run 038
@@ -135,4 +135,4 @@ setup met (+0.5 ps after placement repair, against -143.2 ps at 0.42). After
 its tree and repair (same steps) setup was +3.7 ps and hold -5.2 ps, with
 5,332 hold buffers, and the east column's pins were again 141 to 142 ps late.
 The walker-credit path is therefore a result of the lower density, and the
-next top run should place at 0.55 and judge the route's pin access there.
+flow places at 0.55 again (commit bb5f102), with the padding kept.
