@@ -33,6 +33,8 @@ $(PART_RESULTS)/1_synth.odb: $(PART_RTL) $(PART_CONFIG) \
 
 $(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_synth.odb \
                                  $(FLOW_DIR)/common/scan_swap.tcl \
+                                 $(FLOW_DIR)/hzc_part/post_floorplan.tcl \
+                                 $(FLOW_DIR)/hzc_part/eco1_budget.tcl \
                                  $(FLOW_DIR)/hzc_part/macro_place.tcl \
                                  $(FLOW_DIR)/hzc_part/pins.tcl \
                                  $(FLOW_DIR)/hzc_part/pdn.tcl

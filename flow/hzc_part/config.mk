@@ -63,7 +63,7 @@ export MACRO_PLACEMENT_TCL = $(PART_FLOW)/macro_place.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
-export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_swap.tcl
+export POST_FLOORPLAN_TCL  = $(PART_FLOW)/post_floorplan.tcl
 export IO_CONSTRAINTS      = $(PART_FLOW)/pins.tcl
 export PDN_TCL             = $(PART_FLOW)/pdn.tcl
 

@@ -13,6 +13,7 @@ sram_clock_attach BUFx12f_ASAP7_75t_L slow
 # Port budgets now count from the built tree
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
+source $::env(PART_FLOW)/eco1_budget.tcl
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -59,6 +59,7 @@ module hzc_merge
   logic [FINE_PER_WORD-1:0][DEPTH_W-1:0]              merged_fields;
   logic [FINE_PER_WORD-1:0]                           select_clear;
   logic [FINE_PER_WORD-1:0][QUARTERS-1:0]             select_field;
+  logic [FINE_PER_WORD-1:0][DEPTH_W-1:0]              field_maximum;
 
   // The old word, the field compares and the write selects stay as named
   // nets, so that ECO 1 can gate each select with its field's compare in the
@@ -126,6 +127,18 @@ module hzc_merge
     end
   end
 
+  // ---------------------------------------------------------------- new maximum copies
+  // Each field compares and writes from its own copy of the new maximum. One
+  // register drove about 176 loads a bit through a buffer tree, which gave
+  // below[f] its latest arrival and left the ECO 1 gate 107 ps short of its
+  // reserve (run 039). The copies carry keep for the same reason as the
+  // selects.
+  for (genvar f = 0; f < FINE_PER_WORD; f++) begin : g_maximum
+    (* keep *) always_ff @(posedge clk) begin
+      field_maximum[f] <= address_op.maximum;
+    end
+  end
+
   // ---------------------------------------------------------------- merge
   // The merged-word register holds the only pending write of the partition,
   // because a merged word is always written in the next cycle. It drives the
@@ -164,8 +177,8 @@ module hzc_merge
       (* keep *) logic [1:0]  carry_8_n;
       (* keep *) logic        pass_8_n;
 
-      assign carry_1 = source_word[s][f] & ~merge_op.maximum;
-      assign pass_1  = source_word[s][f] | ~merge_op.maximum;
+      assign carry_1 = source_word[s][f] & ~field_maximum[f];
+      assign pass_1  = source_word[s][f] | ~field_maximum[f];
 
       for (genvar k = 0; k < 8; k++) begin : g_pair
         assign carry_2_n[k] = !(carry_1[2*k+1] || (pass_1[2*k+1] && carry_1[2*k]));
@@ -200,7 +213,7 @@ module hzc_merge
       localparam int FIRST = q * QUARTER_W;
 
       assign write_select[f][q]               = select_clear[f] || select_field[f][q];
-      assign new_word[f][FIRST +: QUARTER_W] = write_select[f][q] ? merge_op.maximum[FIRST +: QUARTER_W]
+      assign new_word[f][FIRST +: QUARTER_W] = write_select[f][q] ? field_maximum[f][FIRST +: QUARTER_W]
                                                                   : old_word[f][FIRST +: QUARTER_W];
     end
   end
