@@ -98,10 +98,10 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb \
                           $(TOP_MK_DIR)/hzc_top/post_cts.tcl
 	$(TOP_ORFS) do-4_1_cts do-4_cts
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_MK_DIR)/hzc_top/global_route_once.tcl \
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_MK_DIR)/hzc_top/global_route_repair.tcl \
                             $(TOP_MK_DIR)/hzc_top/pre_global_route.tcl \
                             $(TOP_MK_DIR)/hzc_top/fastroute.tcl
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/hzc_top/global_route_once.tcl \
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/hzc_top/global_route_repair.tcl \
 	  RUN_LOG_NAME_STEM=5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb

@@ -38,3 +38,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 036,hzc_top,gds,-155.2,-6276,-9.8,0,7835,9455,"counts and register file gathered as flat strips a quarter of the spine high at 20% (placed +1.3 ps); after the tree -41.8 ps setup and -34.1 ps hold after 6,144 hold buffers; stock global route stopped on GRT-0183 in repair_design, so routed once without repair (no overflow); detailed route stopped after two passes (31,629 then 7,835 violations), GDS; first top sign-off FAIL in 12 groups"
 039,hzc_part,gds,-4.0,-4.7,-6.8,0,0,4732,"from synthesis with the forward select registered once per field and slew repaired 20% inside the limit; global route needed 48 congestion iterations (28 overflow after the stock 30); routed in 7 iterations (2 h 6 min); sign-off open on 2 setup endpoints (merged word to the coarse maximum tree) and 7 hold endpoints (request and reset ports), no slew pin over; ECO 1 reserve -107.1 ps"
 038,hzc_top,gds,-169.0,-6561,-16.5,0,0,,"link registers moved to the spine, port-register gate taps with best rounds, no gate cloning, density 0.42 with one site of padding: placed -143.2 ps (walker credits to prim_ready); after the tree -119.3 ps setup and -21.9 ps hold after 4,325 hold buffers, east partition pins 142 ps late; global route no overflow after 26 extra iterations, -12.1 ps setup and -8.2 ps hold on its parasitics; detailed route from 29,696 violations to none in 31 passes (5 h 12 min), GDS; sign-off subset: setup -169.0 ps (event counters), hold -16.5 ps at FF, port skew 98.4 ps, 545 slew pins, crossings, structure and routing pass; the same placement at density 0.55 placed with setup met (+0.5 ps, +3.7 ps after its tree)"
+040,hzc_top,detailed route (stopped),-123.4,-1543,-3.6,,,,"repair round on run 038's routed database on its own extraction: setup -169.0 to -123.4 ps, hold -13.8 to -3.6 ps, slew pins 545 to 145, 472 cells changed; incremental global routing from the database's guides stopped on GRT-0228, and detailed routing in a new session routed every net again (232,266 violations a tenth into the first pass), so the round was stopped without a database"

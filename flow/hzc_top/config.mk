@@ -129,3 +129,11 @@ export FASTROUTE_TCL                = $(TOP_FLOW)/fastroute.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS          = 1
+
+# Routed wires at the top came out slower than the global router's
+# estimates. On run 038 the counters' carry chain read 160 to 177 ps of slew
+# and +3.9 ps of setup on the estimates, and 250 to 350 ps and -169.0 ps
+# routed. Slew is therefore repaired 30% inside the limit, and the repair
+# after global routing keeps 30 ps of setup margin.
+export SLEW_MARGIN                  = 30
+export GRT_SETUP_SLACK_MARGIN       = 30
