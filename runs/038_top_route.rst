@@ -136,3 +136,21 @@ its tree and repair (same steps) setup was +3.7 ps and hold -5.2 ps, with
 5,332 hold buffers, and the east column's pins were again 141 to 142 ps late.
 The walker-credit path is therefore a result of the lower density, and the
 flow places at 0.55 again (commit bb5f102), with the padding kept.
+
+Second sign-off run. A later run of every group except drc, bench, coverage
+and mutants on the same layout (7 jobs, 25 min) passed lock, design,
+structure, placement, crossings, equiv, rtl, grid, parasitics, corners,
+power, gatesim (24 items), constrained, sdc, routing and ir. macros and lvs
+passed as well, so their pending rows from run 036 were removed::
+
+    PASS  ir           2 of 2 items passed, 1485 s
+    PASS  gatesim      24 of 24 items passed, 1063 s
+    FAIL  macros       7 of 8 items passed, 733 s
+            fail pending/*: nothing fails under the pending row hzc_top:macros: remove the row
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail hzc_part: build/signoff/hzc_part_035/report.json says OPEN, but changed since: rtl/part/hzc_bank.sv, rtl/part/hzc_merge.sv
+
+size, slack, clocks and electrical stayed open with the figures above.
+levels fails because the partition under this top (run 035) is not signed
+off and its RTL has changed since, and goals needs the bench figures of the
+same run. drc was started separately.
