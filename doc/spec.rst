@@ -335,7 +335,9 @@ Every field is compared with all five possible sources of the word (the four
 bank read words and the merged-word register), and the result for the
 word's own source is selected after the compares. A fine update whose new
 value is below the old field is reported as lowering on pmx_lower, and so is
-each clear. The write of a field is driven by four selects of four bits each,
+each clear. Each field compares and writes from its own register copy of
+the new value. A single register drove about 176 loads a bit through a
+buffer tree, which gave the compares their latest arrival (run 039). The write of a field is driven by four selects of four bits each,
 so that ECO 1 (section 13.1) can gate them with a small load. The coarse
 maximum of the merged word is a two-stage tree, and the coarse unit can use
 it from cycle A + 4. The coarse minimum becomes the lesser of the old minimum
@@ -827,6 +829,18 @@ routing ends with no overflow, at 19.7% of M6 and 25.0% of M4 (run 036).
 The top routes signals on M1 to M7 and power on M8 and M9. Its placed area
 and utilization are to be measured.
 
+Routed wires at the top are slower than the global router's estimates. On
+run 038, which was not repaired after global routing, the event counters'
+carry chain read +3.9 ps of setup on the estimates and -169.0 ps routed,
+and 545 pins were over the slew limit. The top is therefore routed globally
+once, repaired on those estimates with 30 ps of setup margin and slew 30%
+inside the limit, legalized and routed globally again. The repair reads the
+first route's estimates back from its SPEF and estimates the nets it
+changes from placement, because the router's incremental mode stopped the
+top three times (GRT-0116, GRT-0183 and GRT-0228). A repair on the routed
+database is no cheaper, since detailed routing in a new session routes
+every net again (run 040).
+
 11 Clocking
 ===========
 
@@ -858,8 +872,8 @@ The tree is built in four steps, which are listed below.
        are clocked early.
    * - Repair
      - The constraints are read again with the tree built, and setup and hold
-       are repaired with margins of 5 ps and 6 ps. Hold inside the partition
-       reads a few ps worse in flat timing than alone, which the 6 ps covers.
+       are repaired with margins of 15 ps and 12 ps. Hold inside the partition
+       reads a few ps worse in flat timing than alone, which the margin covers.
 
 The SRAM clock offset is derived below for one partition, whose SRAMs have
 1,129 input pins.
@@ -902,26 +916,36 @@ three steps.
    370 um wide, and the top's flops spread from 900 to 1191 ps (run 025).
    Tree buffers that the legalizer placed halfway up a channel drove nets
    across the partitions (run 027), which the blockages prevent.
-2. Gated branches are lined up with the flop mean. A gate and the buffers
-   under it put its flops up to 170 ps late, so every gate with at least 32
-   flops that lies more than 40 ps after the mean gets its own buffer beside
-   it (a tap), driven from the ungated tree net whose arrival suits. A gate
-   of port registers is tapped when it lies more than 15 ps from the mean
-   either way, because every port register must lie within 5% of the period
-   (46.9 ps) of the port registers' mean. Four rounds correct the taps, and
-   each gate keeps its best round.
-3. Each partition clock pin gets a tap beside it, driven so that the pin
-   arrives at the flop mean less the partition's insertion delay, which is
-   the mean of the minimum and maximum clock tree path arcs of the slow view
-   (214.9 ps for the routed partition of run 033). The tree nets near a pin
-   give arrivals in steps of up to 240 ps, so the tap is fed from the latest
-   net that is early enough through delay buffers of about 25 ps, and four
-   rounds correct their number (run 034).
+2. Two BUFx12f stages are put in front of the root buffer (about 31 ps at
+   SS). The partitions must see the clock one partition insertion delay
+   before the top's flops, and the east pins lie about 360 um from the
+   nearest tree net that is early enough, so the top's flops are made later
+   instead. A further stage is added in any round in which a partition pin
+   is late on its earliest feed.
+3. Partition clock pins, gated branches and the leaf buffers of ungated port
+   registers are then fed from the tree together. A feed is a BUFx8 beside
+   the driver of a tree net, BUFx12f repeaters every 100 um, BUFx2 delay
+   buffers of about 30 ps each and, for a partition, a BUFx12f beside the
+   pin. At most six feeds hang on one tree net, because taps on the trunk
+   loaded the root buffer by about 70 ps (run 038). A partition pin aims at
+   the flop mean less the partition's insertion delay, the mean of the
+   minimum and maximum clock tree path arcs of the slow view. A gate with at
+   least 16 flops is fed when its flops lie more than 25 ps from the mean,
+   a gate of port registers when they lie more than 15 ps from it, and a
+   leaf buffer of ungated port registers likewise, because every port
+   register must lie within 5% of the period (46.9 ps) of the mean. Four
+   flops in five sit below a gate, so with the gates on the mean the
+   ungated leaves were about 85 ps early. Every round measures the mean,
+   the tree nets and every fed pin again, midway between the early and the
+   late arrival as sign-off does, and the best of up to eight whole rounds
+   is kept. On the placement of run 038 at density 0.55 this put the
+   partition pins within -18.9 and +15.2 ps of their target at SS, and the
+   port registers within 37.6 ps of the mean at SS and 37.4 ps at FF, with
+   2,052 hold buffers (earlier steps: 101.9 ps and 5,332).
 
 Wires are estimated and routed on M5 to M7. Clock regclk has its own small
 tree in the register file. The constraints are read again with the tree
-built, and setup and hold are repaired with the same margins as in the
-partition.
+built, and setup and hold are repaired with margins of 5 ps and 6 ps.
 
 A timing view written before the partition's tree carries the partition's
 whole clock net as the capacitance of its clock pin, 808 fF, and no insertion

@@ -134,6 +134,8 @@ export SKIP_REPORT_METRICS          = 1
 # estimates. On run 038 the counters' carry chain read 160 to 177 ps of slew
 # and +3.9 ps of setup on the estimates, and 250 to 350 ps and -169.0 ps
 # routed. Slew is therefore repaired 30% inside the limit, and the repair
-# after global routing keeps 30 ps of setup margin.
+# after global routing keeps 30 ps of setup margin and sizes up clock drivers
+# whose register pins read over 70 ps at SS (sign-off: 60 ps at TT).
 export SLEW_MARGIN                  = 30
 export GRT_SETUP_SLACK_MARGIN       = 30
+export GRT_CLOCK_SLEW_SLOW_PS       = 70

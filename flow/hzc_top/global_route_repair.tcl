@@ -43,6 +43,54 @@ foreach corner $::env(CORNERS) {
 report_worst_slack -max
 report_worst_slack -min
 
+# Clock-pin slew
+# Sign-off limits clock-pin slew to 60 ps at TT. The drivers of register
+# clock pins over the slow-corner limit here are sized up one step within
+# their family (run 038: 12 regclk pins at 112 ps, TT). Slews read in ps.
+proc larger_master {master_name} {
+  if {![regexp {^(BUF|INV|ICG)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master_name -> family size suffix vt]} {
+    return ""
+  }
+  set best ""
+  set best_size 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp "^${family}x(\\d+)(f?)_ASAP7_75t_${vt}$" [$master getName] -> other_size]} {
+        if {$other_size > $size && $other_size < $best_size} {
+          set best [$master getName]
+          set best_size $other_size
+        }
+      }
+    }
+  }
+  return $best
+}
+
+set clock_drivers [dict create]
+foreach pin [all_registers -clock_pins] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= $::env(GRT_CLOCK_SLEW_SLOW_PS)} continue
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict lappend clock_drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] $slew
+  }
+}
+set block [ord::get_db_block]
+dict for {name slews} $clock_drivers {
+  set master_name [[[$block findInst $name] getMaster] getName]
+  set bigger [larger_master $master_name]
+  puts [format "global_route_repair: clock driver %s %s, sink slew %.1f ps, to %s" \
+    $name $master_name [tcl::mathfunc::max {*}$slews] [expr {$bigger eq "" ? "none" : $bigger}]]
+  if {$bigger ne ""} {
+    replace_cell $name $bigger
+  }
+}
+
+# Estimating again clears the record of changed nets before the repair
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner ${spef_stem}_$corner.spef
+}
+
 set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
 repair_design_helper
 repair_timing_helper -setup

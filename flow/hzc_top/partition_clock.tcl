@@ -1,5 +1,5 @@
 # ============================================================================
-# partition_clock.tcl : partition clock pins off and back on the tree
+# partition_clock.tcl : partition pins and gated branches fed off the tree
 # ============================================================================
 # The tree builder puts the partitions and every clock gate on one macro tree
 # and clusters them over the whole die, which spread the top's flops over
@@ -62,17 +62,59 @@ proc channel_blockages_remove {} {
 }
 
 # ----------------------------------------------------------------------------
-# Attach
+# Arrivals
 # ----------------------------------------------------------------------------
-proc late_rise_arrival {pin_name} {
-  set vertex [lindex [[get_pins $pin_name] vertices] 0]
-  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-  if {$path eq "NULL"} {
-    return ""
+# Every arrival here is midway between the early and the late one, as in the
+# flop mean that sign-off and the port budgets use. The late arrival alone
+# reads about 5% high with the derates, 25 ps at the flops.
+proc clock_latencies {corner} {
+  set found [dict create]
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  dict for {pin corners} [dict get $latencies core] {
+    dict set found $pin [sta::time_sta_ui [dict get $corners $corner]]
   }
-  return [sta::time_sta_ui [$path arrival]]
+  return $found
 }
 
+proc pin_arrival {pin_name corner} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $times core $corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times core $corner]]
+}
+
+proc mean_of {latencies pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set key [get_pins $pin]
+    if {![dict exists $latencies $key]} continue
+    set sum [expr {$sum + [dict get $latencies $key]}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+# Mean of the partition's clock tree path arcs (rise, min and max) in a view
+proc view_insertion_ps {lib_file} {
+  set text [read [set channel [open $lib_file]]]
+  close $channel
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 971 "No $kind arc in $lib_file."
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# ----------------------------------------------------------------------------
+# Tree nets
+# ----------------------------------------------------------------------------
 # Nets of the ungated tree below the root, found through tree buffers only
 proc tree_nets {root} {
   set found {}
@@ -95,78 +137,52 @@ proc tree_nets {root} {
   return $found
 }
 
-# Mean of the partition's clock tree path arcs (rise, min and max) in a view
-proc view_insertion_ps {lib_file} {
-  set text [read [set channel [open $lib_file]]]
-  close $channel
-  set values {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
-    if {![regexp $pattern $text -> value]} {
-      utl::error FLW 971 "No $kind arc in $lib_file."
-    }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
-
-# Tree nets with the late arrival at their driver and its place
-proc tap_candidates {} {
+# Tree nets with the arrival at their driver and its place, measured now.
+# Nets of the buffers in skip are left out, since their feeds move them.
+proc feed_sources {corner skip} {
   set block [ord::get_db_block]
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set candidates {}
+  set sources {}
   foreach entry [tree_nets [$block findNet $::partition_clock_root]] {
     lassign $entry net driver
-    set arrival [late_rise_arrival $driver/Y]
+    if {[dict exists $skip $driver]} continue
+    set arrival [pin_arrival $driver/Y $corner]
     if {$arrival eq ""} continue
     lassign [[[$block findInst $driver] findITerm Y] getAvgXY] found x y
-    lappend candidates [list $net $arrival $x $y]
+    lappend sources [list [$net getName] $arrival $x $y]
   }
-  return $candidates
+  return $sources
 }
 
-# A tap is a buffer beside a clock pin, driven from the tree net whose
-# arrival plus the estimated wire and buffer delay comes nearest the wanted
-# arrival at the pin.
-proc tap_connect {iterm name master want candidates x y} {
+# Delay in front of the tree's root
+# The partitions must see the clock one partition insertion delay (215 ps)
+# before the top's flops, and a buffered feed covers about 2 um per ps at SS.
+# The east pins lie 360 um from the nearest net that is early enough, so
+# buffers are added in front of the root buffer while a partition pin stays
+# late on its earliest feed. The feeds keep the nets ahead of the root, and
+# every gate fed from them keeps its arrival.
+proc tree_root_delay {master_name count} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  lassign [$iterm getAvgXY] found px py
-
-  set best ""
-  set best_error 1e9
-  foreach candidate $candidates {
-    lassign $candidate net arrival cx cy
-    set distance [expr {(abs($cx - $px) + abs($cy - $py)) / double($dbu)}]
-    if {$distance > 150} continue
-    set error [expr {abs($arrival + 30.0 + 0.3 * $distance - $want)}]
-    if {$error < $best_error} {
-      set best_error $error
-      set best $net
-    }
+  set root [$block findInst clkbuf_0_$::partition_clock_root]
+  if {$root eq "NULL"} {
+    utl::error FLW 973 "No root buffer clkbuf_0_$::partition_clock_root."
   }
-  if {$best eq ""} {
-    utl::error FLW 972 "No tree net within 150 um of $name."
+  set master [[ord::get_db] findMaster $master_name]
+  set input [$root findITerm A]
+  lassign [$root getLocation] x y
+  for {set added 0} {$added < $count} {incr added} {
+    for {set index 0} {[$block findInst clk_core_root_delay_$index] ne "NULL"} {incr index} {}
+    set inst [odb::dbInst_create $block $master clk_core_root_delay_$index]
+    set out [odb::dbNet_create $block clk_core_root_delay_${index}_clock]
+    $out setSigType CLOCK
+    $inst setSourceType TIMING
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [$input getNet]
+    [$inst findITerm Y] connect $out
+    $input disconnect
+    $input connect $out
   }
-
-  set buffer [$block findInst ${name}_tap]
-  if {$buffer eq "NULL"} {
-    set buffer [odb::dbInst_create $block $master ${name}_tap]
-    # A net named like its buffer stops Yosys on the written netlist and
-    # makes SPEF pin names ambiguous (run 036).
-    set net [odb::dbNet_create $block ${name}_tap_clock]
-    $net setSigType CLOCK
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm Y] connect $net
-    $iterm disconnect
-    $iterm connect $net
-  } else {
-    [$buffer findITerm A] disconnect
-  }
-  [$buffer findITerm A] connect $best
-  return $best
+  puts "partition_clock: [expr {$index + 1}] delay buffers in front of [$root getName]"
 }
 
 # Register clock pins below a gate, through tree buffers
@@ -187,33 +203,163 @@ proc gate_sinks {net} {
   return $found
 }
 
-proc mean_arrival {pins} {
-  set sum 0.0
-  set count 0
-  foreach pin $pins {
-    set arrival [late_rise_arrival $pin]
-    if {$arrival eq ""} continue
-    set sum [expr {$sum + $arrival}]
-    incr count
+# ----------------------------------------------------------------------------
+# Feeds
+# ----------------------------------------------------------------------------
+# A feed takes a clock pin from a tree net through a launch buffer beside the
+# net's driver, repeaters every 100 um along the straight line to the pin,
+# delay buffers and, for a partition, a tap beside its pin. Taps that hung
+# on the trunk through wires of up to 190 um loaded it so much that the flop
+# mean moved from 545 to 636 ps after the targets had been set (run 038b),
+# so the trunk now sees one small input per feed. Repeaters of drive 8 every
+# 70 um took 40 ps a stage at SS, too slow to reach the east partitions.
+set ::feed_masters [dict create \
+  launch BUFx8_ASAP7_75t_L repeat BUFx12f_ASAP7_75t_L pad BUFx2_ASAP7_75t_R tap BUFx12f_ASAP7_75t_L]
+set ::feed_repeat_um 100.0
+set ::feed_pad_ps    30.0
+
+proc feed_destroy {name} {
+  set block [ord::get_db_block]
+  for {set index 0} {[set inst [$block findInst ${name}_feed_$index]] ne "NULL"} {incr index} {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
   }
-  return [expr {$count ? $sum / $count : ""}]
 }
 
-# Gated branches
-# A gate and the buffers under it put its flops late by up to 170 ps (run
-# 029), so their hold paths from ungated flops and from the ports would need
-# thousands of hold buffers. Each gate with at least min_sinks flops that is
-# more than min_late_ps off the flop mean gets a tap from an earlier tree net.
-# Gates of port registers are tapped when they are more than port_ps off
-# the mean either way, since sign-off holds every port register to within
-# 5% of the period of their mean. Taps are corrected over four rounds and
-# each gate keeps the tree net of its best round. Run 036 kept its second
-# round, 104.3 ps off where the first was 70.3 ps.
-proc gate_taps {buffer_master min_sinks min_late_ps ports port_ps corner} {
+proc feed_cell {name index kind x y input} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_master]
-  set candidates [tap_candidates]
-  set mean [mean_clock_arrival core $corner]
+  set master [[ord::get_db] findMaster [dict get $::feed_masters $kind]]
+  set inst [odb::dbInst_create $block $master ${name}_feed_$index]
+  # A net named like its buffer stops Yosys on the written netlist and
+  # makes SPEF pin names ambiguous (run 036).
+  set net [odb::dbNet_create $block ${name}_feed_${index}_clock]
+  $net setSigType CLOCK
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# Builds the feed of one pin: item {name iterm x y tap_x tap_y}, setting
+# {source pads}
+proc feed_build {item setting} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $item name iterm x y tap_x tap_y
+  lassign $setting source pads
+  feed_destroy $name
+
+  set net [$block findNet $source]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      lassign [$term getAvgXY] found source_x source_y
+    }
+  }
+  set distance [expr {(abs($x - $source_x) + abs($y - $source_y)) / double($dbu)}]
+
+  # launch and repeaters
+  set index 0
+  if {$distance > 15.0 || $tap_x ne ""} {
+    set net [feed_cell $name $index launch $source_x $source_y $net]
+    incr index
+    set repeats [expr {int($distance / $::feed_repeat_um)}]
+    for {set step 1} {$step <= $repeats} {incr step} {
+      set share [expr {double($step) / ($repeats + 1)}]
+      set net [feed_cell $name $index repeat [expr {$source_x + ($x - $source_x) * $share}] \
+        [expr {$source_y + ($y - $source_y) * $share}] $net]
+      incr index
+    }
+  }
+
+  # delay buffers and tap
+  for {set count 0} {$count < $pads} {incr count} {
+    set net [feed_cell $name $index pad $x $y $net]
+    incr index
+  }
+  if {$tap_x ne ""} {
+    set net [feed_cell $name $index tap $tap_x $tap_y $net]
+  }
+
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Estimated arrival at the pin through a feed, before the measured bias
+proc feed_estimate {item source pads} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $item name iterm x y tap_x
+  lassign $source net arrival source_x source_y
+  set distance [expr {(abs($x - $source_x) + abs($y - $source_y)) / double($dbu)}]
+  set estimate [expr {$arrival + 0.1 * $distance + $pads * $::feed_pad_ps}]
+  if {$distance > 15.0 || $tap_x ne ""} {
+    set repeats [expr {int($distance / $::feed_repeat_um)}]
+    set estimate [expr {$estimate + 30.0 * ($repeats + 1)}]
+  }
+  if {$tap_x ne ""} {
+    set estimate [expr {$estimate + 25.0}]
+  }
+  return $estimate
+}
+
+# The latest source whose feed reaches the pin no later than wanted, with the
+# delay buffers that close the rest. Sources that already drive six feeds
+# are passed over.
+proc feed_choose {item sources want bias reach use} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $item name iterm x y
+  set best ""
+  set best_estimate -1e9
+  set earliest ""
+  set earliest_estimate 1e9
+  foreach source $sources {
+    lassign $source net arrival source_x source_y
+    set distance [expr {(abs($x - $source_x) + abs($y - $source_y)) / double($dbu)}]
+    if {$distance > $reach} continue
+    if {[dict exists $use $net] && [dict get $use $net] >= 6} continue
+    set estimate [expr {[feed_estimate $item $source 0] + $bias}]
+    if {$estimate <= $want + 5.0 && $estimate > $best_estimate} {
+      set best $net
+      set best_estimate $estimate
+    }
+    if {$estimate < $earliest_estimate} {
+      set earliest $net
+      set earliest_estimate $estimate
+    }
+  }
+  if {$best eq ""} {
+    set best $earliest
+    set best_estimate $earliest_estimate
+  }
+  if {$best eq ""} {
+    utl::error FLW 972 "No tree net within $reach um of $name."
+  }
+  set pads [expr {max(0, min(12, int(round(($want - $best_estimate) / $::feed_pad_ps))))}]
+  return [list $best $pads]
+}
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+# Partition clock pins and gated branches are fed together, because every
+# feed loads the tree and moves the flop mean that the others aim at. Each
+# round measures the mean, the tree nets and every fed pin afresh, moves the
+# delay buffers by the error, and changes the source only when the buffers
+# run out. The best whole round is kept.
+#
+# A partition pin aims at the flop mean less the partition's insertion
+# delay. A gate aims to put its flops on the mean, and is fed when it has at
+# least min_sinks flops and lies more than gate_ps off, or when it clocks
+# port registers and lies more than port_ps off, since sign-off holds every
+# port register to within 5% of the period of the mean. A leaf buffer of the
+# ungated tree that clocks port registers is fed the same way. Four flops in
+# five sit below a gate, so the ungated leaves lie about 85 ps before the
+# mean once the gates are on it.
+proc clock_feeds_balance {insertion_ps corner min_sinks gate_ps ports port_ps rounds root_master} {
+  set block [ord::get_db_block]
 
   # registers behind input ports and in front of output ports
   set port_registers [dict create]
@@ -227,15 +373,14 @@ proc gate_taps {buffer_master min_sinks min_late_ps ports port_ps corner} {
       dict set port_registers [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
     }
   }
-  puts "gate_taps: [dict size $port_registers] port registers"
+  puts "clock_feeds: [dict size $port_registers] port registers"
 
-  # gates on the core tree only
+  # gates on the core tree
   set core_nets [dict create $::partition_clock_root 1]
   foreach entry [tree_nets [$block findNet $::partition_clock_root]] {
     dict set core_nets [[lindex $entry 0] getName] 1
   }
-
-  set gates {}
+  set items [dict create]
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set clock [[$inst findITerm CLK] getNet]
@@ -249,211 +394,201 @@ proc gate_taps {buffer_master min_sinks min_late_ps ports port_ps corner} {
         break
       }
     }
-    set late [expr {[mean_arrival $sinks] - $mean}]
-    if {$port_gate && abs($late) < $port_ps} continue
-    if {!$port_gate && ([llength $sinks] < $min_sinks || $late < $min_late_ps)} continue
-    lappend gates [list $inst $sinks [expr {[late_rise_arrival [$inst getName]/CLK] - $late}]]
-    puts [format "gate_taps: %-60s %5d flops %+6.1f ps%s" [$inst getName] [llength $sinks] $late \
-      [expr {$port_gate ? ", port registers" : ""}]]
+    if {!$port_gate && [llength $sinks] < $min_sinks} continue
+    set iterm [$inst findITerm CLK]
+    lassign [$iterm getAvgXY] found x y
+    dict set items [$inst getName] [list [list [$inst getName] $iterm $x $y "" ""] \
+      [expr {$port_gate ? $port_ps : $gate_ps}] 200.0 $sinks [$inst getName]/CLK]
   }
-  puts [format "gate_taps: %d gates to tap, flop mean %.1f ps" [llength $gates] $mean]
 
-  set best [dict create]
-  for {set round 0} {$round < 4} {incr round} {
-    set updated {}
-    set sources [dict create]
-    foreach gate $gates {
-      lassign $gate inst sinks want
-      lassign [[$inst findITerm CLK] getAvgXY] found x y
-      dict set sources [$inst getName] \
-        [tap_connect [$inst findITerm CLK] [$inst getName] $master $want $candidates $x $y]
-    }
-    global_connect
-    detailed_placement
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set worst 0.0
-    foreach gate $gates {
-      lassign $gate inst sinks want
-      set name [$inst getName]
-      set late [expr {[mean_arrival $sinks] - $mean}]
-      set worst [expr {max($worst, abs($late))}]
-      if {![dict exists $best $name] || abs($late) < [lindex [dict get $best $name] 0]} {
-        dict set best $name [list [expr {abs($late)}] [dict get $sources $name]]
+  # leaf buffers of port registers, whose net drives no further tree buffer
+  foreach entry [tree_nets [$block findNet $::partition_clock_root]] {
+    lassign $entry net driver
+    set sinks [gate_sinks $net]
+    set port_leaf 0
+    foreach sink $sinks {
+      if {[dict exists $port_registers [string map {\\ {}} [file dirname $sink]]]} {
+        set port_leaf 1
       }
-      lappend updated [list $inst $sinks [expr {$want - $late}]]
     }
-    set gates $updated
-    puts [format "gate_taps: round %d, largest offset from the mean %.1f ps" $round $worst]
-  }
-
-  # best round of each gate
-  set worst 0.0
-  foreach gate $gates {
-    set name [[lindex $gate 0] getName]
-    lassign [dict get $best $name] offset source
-    set tap [$block findInst ${name}_tap]
-    [$tap findITerm A] disconnect
-    [$tap findITerm A] connect $source
-    set worst [expr {max($worst, $offset)}]
-  }
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  puts [format "gate_taps: best rounds kept, largest offset from the mean %.1f ps" $worst]
-}
-
-# Candidate tree net for a tap, the latest whose estimated arrival at the
-# pin is no later than wanted, with that estimate. Beyond 150 um only when
-# no nearer net is early enough.
-proc tap_early_candidate {candidates want x y {reach 150}} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set best ""
-  set best_estimate -1e9
-  set earliest ""
-  set earliest_estimate 1e9
-  foreach candidate $candidates {
-    lassign $candidate net arrival cx cy
-    set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
-    if {$distance > $reach} continue
-    set estimate [expr {$arrival + 30.0 + 0.3 * $distance}]
-    if {$estimate <= $want && $estimate > $best_estimate} {
-      set best $net
-      set best_estimate $estimate
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
+          [[$inst findITerm Y] getNet] ne "NULL"} {
+        set port_leaf 0
+      }
     }
-    if {$estimate < $earliest_estimate} {
-      set earliest $net
-      set earliest_estimate $estimate
-    }
-  }
-  if {$best eq "" && $reach < 250} {
-    return [tap_early_candidate $candidates $want $x $y 250]
-  }
-  if {$best eq ""} {
-    set best $earliest
-    set best_estimate $earliest_estimate
-  }
-  if {$best eq ""} {
-    utl::error FLW 972 "No tree net within 150 um of a partition clock pin."
-  }
-  return [list $best $best_estimate]
-}
-
-# Tap of a partition, fed from the source net through count delay buffers
-proc partition_tap_feed {name tap_master pad_master source count x y} {
-  set block [ord::get_db_block]
-  set pin [[$block findInst $name] findITerm clk_core]
-
-  set tap [$block findInst ${name}_tap]
-  if {$tap eq "NULL"} {
-    set tap [odb::dbInst_create $block $tap_master ${name}_tap]
-    set net [odb::dbNet_create $block ${name}_tap_clock]
-    $net setSigType CLOCK
-    $tap setLocation $x $y
-    $tap setPlacementStatus PLACED
-    [$tap findITerm Y] connect $net
-    $pin disconnect
-    $pin connect $net
-  }
-  [$tap findITerm A] disconnect
-
-  # earlier delay buffers
-  for {set index 0} {[set pad [$block findInst ${name}_pad_$index]] ne "NULL"} {incr index} {
-    set net [[$pad findITerm Y] getNet]
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $net
+    if {!$port_leaf} continue
+    set iterm [[$block findInst $driver] findITerm A]
+    lassign [$iterm getAvgXY] found x y
+    dict set items $driver [list [list $driver $iterm $x $y "" ""] $port_ps 200.0 $sinks $driver/A]
   }
 
-  set feed $source
-  for {set index 0} {$index < $count} {incr index} {
-    set pad [odb::dbInst_create $block $pad_master ${name}_pad_$index]
-    set net [odb::dbNet_create $block ${name}_pad_${index}_clock]
-    $net setSigType CLOCK
-    $pad setLocation $x $y
-    $pad setPlacementStatus PLACED
-    [$pad findITerm A] connect $feed
-    [$pad findITerm Y] connect $net
-    set feed $net
-  }
-  [$tap findITerm A] connect $feed
-}
-
-# Each partition gets a tap beside its clock pin, fed from the latest tree
-# net that is early enough and then through delay buffers. The tree nets
-# give arrivals in steps of up to 240 ps (run 033), which a tap alone could
-# not meet. Four rounds correct the number of delay buffers by the error
-# measured, and each partition ends on its best round.
-proc partition_clock_attach {buffer_master pad_master insertion_ps corner} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_master]
-  set pad [[ord::get_db] findMaster $pad_master]
-  set candidates [tap_candidates]
-  set pad_ps 25.0
-
-  set mean [mean_clock_arrival core $corner]
-  set target [expr {$mean - $insertion_ps}]
-  puts [format "partition_clock: flop mean %.1f ps, partition insertion %.1f ps, pin target %.1f ps" \
-    $mean $insertion_ps $target]
-
-  # first source and delay buffers from the estimate
-  set setting [dict create]
+  # partition pins and their tap places
+  set tap_height [[[ord::get_db] findMaster [dict get $::feed_masters tap]] getHeight]
   foreach inst [partition_instances] {
-    set name [$inst getName]
     set box [$inst getBBox]
     if {[$inst getOrient] eq "R0"} {
-      set y [expr {[$box yMin] - 2 * [$master getHeight]}]
+      set tap_y [expr {[$box yMin] - 2 * $tap_height}]
     } else {
-      set y [expr {[$box yMax] + [$master getHeight]}]
+      set tap_y [expr {[$box yMax] + $tap_height}]
     }
-    lassign [[$inst findITerm clk_core] getAvgXY] found x
-    lassign [tap_early_candidate $candidates $target $x $y] source estimate
-    set count [expr {max(0, int(round(($target - $estimate) / $pad_ps)))}]
-    dict set setting $name [list $source $count $x $y $estimate]
+    set iterm [$inst findITerm clk_core]
+    lassign [$iterm getAvgXY] found x
+    dict set items [$inst getName] [list [list [$inst getName] $iterm $x $tap_y $x $tap_y] 10.0 400.0 {} \
+      [$inst getName]/clk_core]
   }
 
-  set best [dict create]
-  for {set round 0} {$round < 4} {incr round} {
-    dict for {name entry} $setting {
-      lassign $entry source count x y estimate
-      partition_tap_feed $name $master $pad $source $count $x $y
+  set settings [dict create]
+  set best_score 1e9
+  set best_round -1
+  set best_settings $settings
+  for {set round 0} {1} {incr round} {
+    estimate_parasitics -placement
+    set latencies [clock_latencies $corner]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+    set target [expr {$mean - $insertion_ps}]
+    set sources [feed_sources $corner $items]
+
+    # pin arrivals and errors
+    set arrivals [dict create]
+    set errors [dict create]
+    set squares 0.0
+    set count 0
+    set off 0
+    dict for {name entry} $items {
+      lassign $entry item tolerance reach sinks pin
+      if {[llength $sinks]} {
+        set arrival [pin_arrival $pin $corner]
+        set error [expr {[mean_of $latencies $sinks] - $mean}]
+        if {abs($error) > 30.0} {
+          incr off
+        }
+      } else {
+        set arrival [pin_arrival $pin $corner]
+        if {$arrival eq ""} continue
+        set error [expr {$arrival - $target}]
+        puts [format "clock_feeds: round %d %s/clk_core %.1f ps (%+.1f ps)" $round $name $arrival $error]
+      }
+      dict set arrivals $name $arrival
+      dict set errors $name $error
+      if {[dict exists $settings $name] || abs($error) > $tolerance} {
+        set squares [expr {$squares + ($error / $tolerance) ** 2}]
+        incr count
+      }
+    }
+    set score [expr {$count ? sqrt($squares / $count) : 0.0}]
+    puts [format "clock_feeds: round %d, flop mean %.1f ps, pin target %.1f ps, %d feeds, %d branches over 30 ps, score %.2f" \
+      $round $mean $target [dict size $settings] $off $score]
+
+    if {$round > 0 && $score < $best_score} {
+      set best_score $score
+      set best_round $round
+      set best_settings $settings
+    }
+    if {$round == $rounds || ($round > 0 && $score <= 0.5)} break
+
+    # settings from the errors, partitions first
+    set use [dict create]
+    dict for {name setting} $settings {
+      dict incr use [lindex $setting 0]
+    }
+    set changed 0
+    set stuck 0
+    set names [dict keys $items]
+    foreach name [concat [lsearch -all -inline $names u_part*] [lsearch -all -inline -not $names u_part*]] {
+      lassign [dict get $items $name] item tolerance reach sinks
+      if {![dict exists $errors $name]} {
+        set error 0.0
+        set arrival ""
+      } else {
+        set error [dict get $errors $name]
+        set arrival [dict get $arrivals $name]
+      }
+      if {![dict exists $settings $name]} {
+        if {[llength $sinks] && abs($error) <= $tolerance} continue
+        if {$arrival eq ""} {
+          set setting [feed_choose $item $sources $target 0.0 $reach $use]
+        } else {
+          set setting [feed_choose $item $sources [expr {$arrival - $error}] 0.0 $reach $use]
+        }
+      } else {
+        # a delay buffer moves the pin by about 30 ps
+        if {abs($error) <= max($tolerance / 2.0, 0.5 * $::feed_pad_ps)} continue
+        lassign [dict get $settings $name] source pads
+        set pads [expr {$pads - int(round($error / $::feed_pad_ps))}]
+        set source_entry [lsearch -inline -index 0 $sources $source]
+        if {$source_entry eq ""} {
+          dict incr use $source -1
+          set setting [feed_choose $item $sources [expr {$arrival - $error}] 0.0 $reach $use]
+          dict incr use $source
+        } elseif {$pads >= 0 && $pads <= 12} {
+          set setting [list $source $pads]
+        } else {
+          set bias [expr {$arrival - [feed_estimate $item $source_entry [lindex [dict get $settings $name] 1]]}]
+          dict incr use $source -1
+          set setting [feed_choose $item $sources [expr {$arrival - $error}] $bias $reach $use]
+          dict incr use $source
+          if {![llength $sinks] && $error > $tolerance && $setting eq [dict get $settings $name]} {
+            incr stuck
+          }
+        }
+      }
+      if {[dict exists $settings $name] && [dict get $settings $name] eq $setting} continue
+      if {[dict exists $settings $name]} {
+        dict incr use [lindex [dict get $settings $name] 0] -1
+      }
+      dict set settings $name $setting
+      dict incr use [lindex $setting 0]
+      feed_build $item $setting
+      incr changed
+      if {![llength $sinks]} {
+        puts "clock_feeds: round $round $name from [lindex $setting 0], [lindex $setting 1] delay buffers"
+      }
+    }
+    if {$stuck} {
+      tree_root_delay $root_master 1
+    }
+    global_connect
+    detailed_placement
+    puts "clock_feeds: round $round, $changed feeds built or changed"
+  }
+
+  # best round
+  if {$best_round != $round} {
+    dict for {name setting} $best_settings {
+      if {[dict get $settings $name] ne $setting} {
+        feed_build [lindex [dict get $items $name] 0] $setting
+      }
     }
     global_connect
     detailed_placement
     estimate_parasitics -placement
-    sta::worst_slack_cmd max
-
-    dict for {name entry} $setting {
-      lassign $entry source count x y estimate
-      set arrival [late_rise_arrival $name/clk_core]
-      set error [expr {$arrival - $target}]
-      puts [format "partition_clock: round %d %s/clk_core %.1f ps (%+.1f ps), %d delay buffers" \
-        $round $name $arrival $error $count]
-      if {![dict exists $best $name] || abs($error) < [lindex [dict get $best $name] 0]} {
-        dict set best $name [list [expr {abs($error)}] $source $count]
-      }
-
-      # late with no delay buffer left: an earlier net
-      set count [expr {$count - int(round($error / $pad_ps))}]
-      if {$count < 0} {
-        set want [expr {$estimate + $count * $pad_ps - 1.0}]
-        lassign [tap_early_candidate $candidates $want $x $y] source estimate
-        set count 0
-      }
-      dict set setting $name [list $source $count $x $y $estimate]
-    }
   }
+  puts [format "clock_feeds: round %d kept, score %.2f" $best_round $best_score]
+  clock_feeds_report $insertion_ps $corner
+}
 
-  dict for {name entry} $setting {
-    lassign $entry source count x y estimate
-    lassign [dict get $best $name] error best_source best_count
-    partition_tap_feed $name $master $pad $best_source $best_count $x $y
-  }
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
+# Flop mean, partition pins and gated branches off the mean, as they stand
+proc clock_feeds_report {insertion_ps corner} {
+  set block [ord::get_db_block]
+  set latencies [clock_latencies $corner]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+  set target [expr {$mean - $insertion_ps}]
+  puts [format "clock_feeds: %s flop mean %.1f ps, partition pin target %.1f ps" $corner $mean $target]
   foreach inst [partition_instances] {
-    set name [$inst getName]
-    set arrival [late_rise_arrival $name/clk_core]
-    puts [format "partition_clock: final %s/clk_core %.1f ps (%+.1f ps)" $name $arrival [expr {$arrival - $target}]]
+    set arrival [pin_arrival [$inst getName]/clk_core $corner]
+    puts [format "clock_feeds: %s %s/clk_core %.1f ps (%+.1f ps)" $corner [$inst getName] $arrival [expr {$arrival - $target}]]
   }
+  set off 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set arrival [mean_of $latencies [gate_sinks $gated]]
+    if {$arrival eq "" || abs($arrival - $mean) <= 30.0} continue
+    incr off
+    puts [format "clock_feeds: %s gate %s %+.1f ps" $corner [$inst getName] [expr {$arrival - $mean}]]
+  }
+  puts "clock_feeds: $corner $off gated branches more than 30 ps off the mean"
 }

@@ -9,21 +9,26 @@ channel_blockages_remove
 # from the clock tree path arcs of the slow view.
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
-gate_taps BUFx12f_ASAP7_75t_L 32 40.0 {prim_* res_* upd*} 15.0 slow
-partition_clock_attach BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_R \
-  [view_insertion_ps $::env(PART_VIEWS)/hzc_part_slow.lib] slow
+set slow_insertion [view_insertion_ps $::env(PART_VIEWS)/hzc_part_slow.lib]
+set fast_insertion [view_insertion_ps $::env(PART_VIEWS)/hzc_part_fast.lib]
+tree_root_delay BUFx12f_ASAP7_75t_L 2
+clock_feeds_balance $slow_insertion slow 16 25.0 {prim_* res_* upd*} 15.0 8 BUFx12f_ASAP7_75t_L
 
 # Port budgets now count from the built tree
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
-# The taps moved cells and loaded tree nets, so slew and load come first
+# The feeds moved cells and loaded tree nets, so slew and load come first
 repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 
+# Tree as repaired
+estimate_parasitics -placement
+clock_feeds_report $slow_insertion slow
+clock_feeds_report $fast_insertion fast
 report_worst_slack -max
 report_worst_slack -min
 report_clock_skew
