@@ -763,6 +763,16 @@ to the east banks' pins or left tens of thousands of violations at the pin
 fields (runs 012, 013 and 017). The M5 supply straps are spread evenly
 across the channel, 3.2 um clear of both pin edges.
 
+The paths through the field compares are repaired to a 600 ps cycle from
+the floorplan on, which puts below[f] about 780 ps after the edge and keeps
+the ECO 1 reserve of section 13.1. The budget lives in the implementation
+SDC only. Hold misses left on the routed partition are fixed by moving cells
+on their paths to a slower threshold flavour, which shares the layout, so no
+wire changes. The swaps are chosen on the routed database between fill and
+the final report, where a cell is swapped only while it keeps 40 ps of
+setup slack. On run 041 67 swaps, nearly all on input buffers of request
+and update pins, cleared a 0.7 ps miss at FF.
+
 10.2 Top
 --------
 

@@ -62,8 +62,12 @@ $(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb
 $(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb
 	$(PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb
-	$(PART_ORFS) do-finish
+# Threshold swaps are chosen between the fill and the final report
+$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb $(FLOW_DIR)/common/final_vt_swap.tcl \
+                             $(FLOW_DIR)/common/apply_vt_swaps.tcl
+	$(PART_ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(PART_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/common/final_vt_swap.tcl RUN_LOG_NAME_STEM=6_1_vt_swap
+	$(PART_ORFS) do-6_final.sdc do-6_report elapsed
 
 $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb
 	$(PART_ORFS) do-gds

@@ -39,3 +39,5 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 039,hzc_part,gds,-4.0,-4.7,-6.8,0,0,4732,"from synthesis with the forward select registered once per field and slew repaired 20% inside the limit; global route needed 48 congestion iterations (28 overflow after the stock 30); routed in 7 iterations (2 h 6 min); sign-off open on 2 setup endpoints (merged word to the coarse maximum tree) and 7 hold endpoints (request and reset ports), no slew pin over; ECO 1 reserve -107.1 ps"
 038,hzc_top,gds,-169.0,-6561,-16.5,0,0,,"link registers moved to the spine, port-register gate taps with best rounds, no gate cloning, density 0.42 with one site of padding: placed -143.2 ps (walker credits to prim_ready); after the tree -119.3 ps setup and -21.9 ps hold after 4,325 hold buffers, east partition pins 142 ps late; global route no overflow after 26 extra iterations, -12.1 ps setup and -8.2 ps hold on its parasitics; detailed route from 29,696 violations to none in 31 passes (5 h 12 min), GDS; sign-off subset: setup -169.0 ps (event counters), hold -16.5 ps at FF, port skew 98.4 ps, 545 slew pins, crossings, structure and routing pass; the same placement at density 0.55 placed with setup met (+0.5 ps, +3.7 ps after its tree)"
 040,hzc_top,detailed route (stopped),-123.4,-1543,-3.6,,,,"repair round on run 038's routed database on its own extraction: setup -169.0 to -123.4 ps, hold -13.8 to -3.6 ps, slew pins 545 to 145, 472 cells changed; incremental global routing from the database's guides stopped on GRT-0228, and detailed routing in a new session routed every net again (232,266 violations a tenth into the first pass), so the round was stopped without a database"
+041,hzc_part,gds,5.6,0,-0.7,0,0,4808,"from synthesis with a copy of the new value per field, the compares repaired to a 600 ps budget and the port hold step aiming at 8 ps: no overflow, routed in five passes (1 h 35 min); sign-off: 27 groups pass, setup +5.6 ps, hold -0.7 ps at FF on rst_n to pmx_reply_valid; ECO 1 reserve +204.3 ps (run 039: -107.1)"
+041v,hzc_part,gds,5.6,0,2.3,0,0,4808,"run 041's routed database with 67 threshold swaps chosen in their own session and applied by the final report: every sign-off group passes but the pending row that slack no longer needed (swaps in the final report's session lost 5 M2 wires from the GDS, and with 15 ps of setup kept left -3.5 ps at SS)"

@@ -107,6 +107,16 @@ export POST_GLOBAL_ROUTE_TCL        = $(PART_FLOW)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS          = 1
+
+# Hold misses left on the routed partition are fixed before the final report
+# by moving cells to slower flavours, which changes no wire. The in-flow
+# extraction read port hold about 10 ps worse than sign-off (run 041:
+# -10.4 ps against -0.7 ps), so a 3 ps target here is conservative. A swap
+# on the rst_n input buffer at 34.2 ps of in-flow setup slack left -3.5 ps
+# at sign-off, so a cell is swapped only while it keeps 40 ps.
+export PRE_FINAL_REPORT_TCL         = $(COMMON_FLOW)/apply_vt_swaps.tcl
+export VT_SWAP_HOLD_PS              = 3
+export VT_SWAP_SETUP_PS             = 40
 # The placement with the per-field forward selects kept 28 overflow, 17 on
 # M6, after the stock 30 congestion iterations, and none after 48 (run 039).
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
