@@ -1248,3 +1248,17 @@ a super-tile stale (section 5.2). The lowering case and that check kill two
 merge-unit mutants of the compare tree that the other runs left alive. The
 top runs take about 58 s in all, above the 40 s that the sign-off command
 aims at.
+
+17 RTL freeze
+=============
+
+The partition RTL is frozen at commit 5ec5f41, with the partition outline
+of section 10.1 (die 128.304 x 191.160 um, core 126.144 x 189.000 um). Its
+routed layout passes every sign-off group with it (run 041v). The top RTL
+is not frozen yet. Its last global route misses setup on the result outputs
+through the output stage's head register, and its cell count is above the
+sign-off limit, and both may need an RTL change. The top outline of
+section 10.2 (die 596.754 x 424.710 um) stays as it is. From the freeze
+on, a change to frozen RTL needs a reason from a report, a review or a
+failing test, and ECO 1 is applied to the frozen partition as a script on
+its routed database.

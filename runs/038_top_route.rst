@@ -154,3 +154,12 @@ size, slack, clocks and electrical stayed open with the figures above.
 levels fails because the partition under this top (run 035) is not signed
 off and its RTL has changed since, and goals needs the bench figures of the
 same run. drc was started separately.
+
+DRC. The drc group ran on its own afterwards (5 jobs, 2 h 34 min) and
+passed on the 516 windows that it draws from the die's 2,580, so the
+pending row from run 036 was removed::
+
+    FAIL  drc          3 of 4 items passed, 9248 s
+            fail pending/*: nothing fails under the pending row hzc_top:drc: remove the row
+            note: the deck ran on 516 of the die's 2580 windows; --seed draws others
+            note: 299155 markers lie in 16 rules that stock blocks break too, and are not judged

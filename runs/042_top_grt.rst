@@ -1,0 +1,81 @@
+.. ============================================================================
+.. 042_top_grt.rst : top with fed clock branches, to global route
+.. ============================================================================
+
+042 Top with fed clock branches, to global route
+================================================
+
+Run 042 takes the top from synthesis to global routing with the partitions
+of run 041 (views of its routed database before the threshold swaps), on 8
+threads. Its Yosys netlist is run 038's, since the top RTL and synthesis
+settings have not changed since. It carries three flow changes, each from a
+run record:
+
+- the tree step feeds partition pins, gated branches and the leaves of
+  ungated port registers from the tree in measured rounds, with two buffers
+  ahead of the root (trial on run 038's placement at density 0.55);
+- slew is repaired 30% inside the limit at the top;
+- global routing is followed by a repair on its estimates (30 ps of setup
+  margin, clock drivers of register pins over 70 ps at SS sized up) and a
+  second global route (run 040).
+
+Placement at density 0.55 with one site of padding met setup after
+placement repair (worst and total slack 0). The tree step built 97 feeds in
+eight rounds and kept the last::
+
+    clock_feeds: round 0, flop mean 574.0 ps, pin target 347.0 ps, 0 feeds, 57 branches over 30 ps, score 4.36
+    clock_feeds: round 8, flop mean 564.5 ps, pin target 337.5 ps, 97 feeds, 0 branches over 30 ps, score 0.51
+
+After its repair the partition pins lay between -1.2 and +14.1 ps of their
+target at SS (east column +13.2 and +14.0 ps) and between +2.2 and +25.9 ps
+at FF, and no gated branch was more than 30 ps from the mean at either
+corner. Setup was +5.2 ps and hold -6.1 ps after 1,906 hold buffers. The
+table compares the tree stage with run 038's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item, after the tree (placement estimates)
+     - Run 038 (density 0.42)
+     - Run 042 (density 0.55)
+   * - Setup and hold
+     - -119.3 ps, -21.9 ps
+     - +5.2 ps, -6.1 ps
+   * - Hold buffers
+     - 4,325
+     - 1,906
+   * - East partition pins against their target, SS
+     - +96 ps
+     - +13.2 and +14.0 ps
+   * - Gated branches over 30 ps from the mean, SS
+     - not measured
+     - 0
+
+Global routing. The first route ended with no overflow after extra
+iterations (17 min 32 s) at -21.0 ps setup and -3.2 ps hold on its
+estimates, -10.1 and -2.6 ps once read back from its SPEF. The repair
+sized up three register clock drivers (one regclk buffer at 97.7 ps of
+sink slew), inserted 281 buffers for 362 slew violations, resized 729 cells
+(673 by threshold) until every endpoint kept 30 ps of setup, and added 42
+hold buffers. The second route ended with no overflow (21 min 30 s)::
+
+    worst slack max -10.21
+    worst slack min 5.52
+    tns max -35.04
+    global_route_repair: 44 slew violations
+
+The worst setup paths end at result outputs and one update request
+register. The first starts at the output stage's head register, which
+selects between the two skid entries for every result bit, through a
+buffer tree to the port::
+
+    res_mask1[17] (output)                        -10.21 (VIOLATED)
+    part_upd_data[217]$_SDFF_PP0_/D                -7.22 (VIOLATED)
+    res_mask1[25] (output)                         -4.56 (VIOLATED)
+
+The repair had left these paths 30 ps clear on the first route's
+estimates, so the second route moved them by about 40 ps. Detailed routing,
+the final report, sign-off and the top's views were not run in this
+session; the database at global route (5_1_grt.odb) is the starting point
+of the next run.

@@ -13,18 +13,23 @@ banks and one 128x64 coarse store, and is placed eight times.
 ![Routed partition, run 039](runs/hzc_part_final.png)
 
 The design is **not signed off**. The partition (picture above) is routed
-to GDS on its 46% outline with no routing violation (run 039). Its whole
-sign-off run misses setup by 4.0 ps on two endpoints and hold by 6.8 ps on
-seven port endpoints at FF, and passes every other check, gate-level
-simulation, DRC, LVS and IR included. The top's first sign-off run (run 036,
-two detailed-route passes only) failed in twelve groups; with its crossings,
-reserved bits and partition scan inputs now listed in its configuration,
-structure, equiv and rtl pass on that layout. The top was placed again with
-its link registers in the spine and a lower density (run 038), and routed
-to GDS with no router violation. A sign-off run of the groups that this
-layout changes misses setup by 169.0 ps and hold by 16.5 ps, port-register
-skew by 51.5 ps and the slew limit on 545 pins; structure, crossings and
-routing pass. The RTL is not frozen.
+to GDS on its 46% outline with no routing violation (run 041), with a copy
+of the new value per field in its merge unit, which met the ECO 1 timing
+reserve (+204.3 ps against 150 ps). Its last hold misses (0.7 ps at FF)
+were fixed by 67 threshold swaps on the routed database (run 041v), after
+which every group of its whole sign-off run passed except the pending row
+that slack no longer needed; that row is removed. The top's last routed
+layout (run 038, partitions of run 035) passes 18 sign-off groups,
+gate-level simulation, IR, LVS, macros and DRC (on 516 sampled windows)
+included, and misses size, slack (-169.0 ps setup, -16.5 ps hold), clocks
+and electrical. The
+top was built again to global routing with the partitions of run 041, a
+tree that feeds partition pins, gated branches and port leaves in measured
+rounds, and a repair after a first global route (run 042): -10.2 ps setup
+and +5.5 ps hold on its estimates, with no overflow. It is not yet
+detail-routed. The partition RTL is frozen at commit 5ec5f41 with its
+128.304 x 191.160 um outline; the top RTL is not frozen yet (specification,
+section 17).
 
 ## Targets and measured results
 
@@ -43,22 +48,22 @@ typical-only views and are estimates.
 | Partition tests per 1000 cycles, no updates | at least 990 | 998 | partition bench, throughput |
 | Coverage, lines and branches | at least 90% | 100% and 100% (partition), 100% and 100% (top, scan reset arm excluded) | signoff coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass on both levels; survivors listed under open items | signoff mutants |
-| Partition setup at SS, routed | no violation | -4.0 ps, 2 endpoints (merged word to the coarse maximum tree); run 035: -21.3 ps from the single forward register | sign-off run, run 039 |
-| Partition hold at SS and FF, routed | no violation | -6.8 ps (FF), 7 endpoints, req_data[3], req_valid and rst_n to their pin registers; SS passes | sign-off run, run 039 |
-| Partition slew at SS | within the library limit | no pin over at any corner (run 035: 19 at SS) | sign-off run, run 039 |
-| Partition DRC, LVS, IR (own level), gate-level simulation | clean, within 1%, pass | pass, pass, 0.52%, pass | sign-off run, run 039 |
-| Partition port-register skew | within the command's limit | 29.5 ps (at most 46.9) | sign-off run, run 039 |
+| Partition setup at SS, routed | no violation | +5.6 ps (run 039: -4.0 ps on the coarse maximum tree) | sign-off run, run 041v |
+| Partition hold at SS and FF, routed | no violation | +2.3 ps after 67 threshold swaps (run 041 as routed: -0.7 ps at FF on rst_n; run 039: -6.8 ps) | sign-off run, run 041v |
+| Partition slew at SS | within the library limit | no pin over at any corner (run 035: 19 at SS) | sign-off run, run 041v |
+| Partition DRC, LVS, IR (own level), gate-level simulation | clean, within 1%, pass | pass, pass, 0.52%, pass | sign-off run, run 041v |
+| Partition port-register skew | within the command's limit | 31.3 ps (at most 46.9) | sign-off run, run 041 |
 | SRAM clock ahead of the flops' mean | about 50 ps | 76 to 89 ps, with the buffer at the SRAMs' centre | runs 033 and 035 |
-| Top setup at SS after placement | worst slack at least -47 ps | -143.2 ps on the walker-credit to prim_ready path at density 0.42 (run 036: +1.3 ps at 0.55) | run 038 |
-| Top setup and hold at SS and FF after its tree | no violation | setup -119.3 ps, hold -21.9 ps after 4,325 hold buffers (run 036: -41.8 and -34.1 ps after 6,144); -12.1 and -8.2 ps on global-route parasitics | run 038 |
-| Top setup and hold, SS and FF, routed | no violation | setup -169.0 ps at SS (308 endpoints, event counters, no repair after global routing), hold -16.5 ps at FF (193 endpoints, primitive capture registers) | sign-off run (subset), run 038 |
+| Top setup at SS after placement | worst slack at least -47 ps | 0.0 ps, no endpoint missed, at density 0.55 (run 038: -143.2 ps at 0.42) | run 042 |
+| Top setup and hold at SS and FF after its tree | no violation | setup +5.2 ps, hold -6.1 ps after 1,906 hold buffers (run 038: -119.3 and -21.9 ps after 4,325); after repair on global-route estimates and a second global route -10.2 ps setup (result outputs), +5.5 ps hold | run 042 |
+| Top setup and hold, SS and FF, routed | no violation | setup -169.0 ps at SS (308 endpoints, event counters, no repair after global routing), hold -16.5 ps at FF (193 endpoints, primitive capture registers); run 042 is not yet detail-routed | sign-off run, run 038 |
 | Partition utilization at floorplan | 46% | 45.9% (45.7% after placement) | floorplan check, run 032 |
 | Partition outline | 1.5:1 | 128.304 x 191.160 um die (runs up to 031: 123.984 x 184.950 um) | specification, section 10.1 |
 | Top outline | about 1.4:1, channels at most 12 um | 596.754 x 424.710 um die (1.41), 10.4 um channels | specification, section 10.2 |
 | SLVT share | at most 32% of cells | 9.1% (partition, placed), 9.3% (top, placed, run 024) | own check |
-| ECO 1 reserve | at least 150 ps at SS | -107.1 ps on the worst field's write select with the ECO gate; bank read at least +142.0 ps and loop at least +163.2 ps through the compare (run 035: -32.4 ps) | make eco1-reserve, run 039 |
+| ECO 1 reserve | at least 150 ps at SS | +204.3 ps on the worst field's write select with the ECO gate; bank read and loop at least +365.7 ps through the compare (run 039: -107.1 ps) | make eco1-reserve, run 041 |
 | Static IR drop, partition plus top | at most 3% | 2.34% VDD, 2.14% VSS (top 1.58% and 1.62%, partition 0.76% and 0.52%), placed, default activity, 50 um bump array, first outline | own check, run 023 |
-| Port budgets 610, 420, 375 ps and 5 ns | met at sign-off | partition port budgets pass (run 039); top primitive inputs miss hold at FF by up to 16.5 ps (run 038) | sign-off runs, runs 039 and 038 |
+| Port budgets 610, 420, 375 ps and 5 ns | met at sign-off | partition port budgets pass (run 041v); top primitive inputs miss hold at FF by up to 16.5 ps (run 038) | sign-off runs, runs 041v and 038 |
 
 ## Tools
 
@@ -88,9 +93,11 @@ and the floorplan checks. `make views` writes GDS, LEF, Liberty, netlist, SPEF a
 SDC of both levels to build/views. Other targets: `make cases` regenerates
 the bench cases, `make model` runs the Murphi models, and `part-STAGE` and
 `top-STAGE` take each level through one stage (`synth`, `place`, `cts`,
-`grt`, `route`, `final`, `gds`). The top is routed globally in one pass
-without repair, since the installed router's incremental routes stopped on
-it (runs 034 and 036).
+`grt`, `route`, `final`, `gds`). The top is routed globally, repaired on
+those estimates and routed globally again, since the installed router's
+incremental routes stopped on it (runs 034, 036 and 040). The partition's
+last hold misses are fixed by threshold swaps chosen on the routed database
+before its final report.
 
 ## Layout of the repository
 
@@ -110,48 +117,27 @@ it (runs 034 and 036).
 
 ## Open items
 
-- Partition timing (run 039): setup misses by 4.0 ps on two endpoints in
-  the merge unit's coarse maximum tree, and hold by 6.8 ps at FF on seven
-  port endpoints (req_data[3], req_valid, rst_n), where the port hold step
-  gives a pin buffers only while its setup slack keeps 35 ps a buffer. A
-  repair round on a routed database with a new detailed route (run 037)
-  gained no slack and lost nine M2 wires in its GDS, and was dropped.
-- ECO 1 reserve: -107.1 ps on the routed partition against 150 ps (run 039;
-  -32.4 ps in run 035 on another placement), and the bank-read path through
-  the compares keeps only 142.0 ps in one field.
-- Top clock tree (run 038): the gates' taps keep their best round, but the
-  later rounds do not converge (92.2 ps off the mean after the first, up to
-  246.8 ps after the next), the primitive box registers' gated branch
-  reaches 735 ps against a mean of 549 ps, and hold repair needed 4,325
-  buffers. The east column's clock pins are 142 ps late for want of an
-  early tree net near them; a longer tap reach and a buffered chain, each
-  tried once, did worse. The east column needs its own branch, planned
-  before the tree is built.
-- Top placement (run 038, density 0.42): the walker's credit counters sit
-  near the middle of the spine, and their path to prim_ready crosses it
-  twice (-143.2 ps after placement, -12.1 ps on global-route parasitics).
-  A copy at 0.55 placed with setup met (+3.7 ps after its tree), and the
-  flow places at 0.55 again.
-- Top routing: the stock global-route step stops in its incremental routes
-  (GRT-0183), so the top is routed globally once, without repair, and
-  nothing repairs the nets that change after it: run 038 read -12.1 ps
-  setup on global-route parasitics and -169.0 ps at sign-off, with 545 slew
-  pins. Detailed routing took 31 passes and 5 h 12 min on 8 threads.
-- Top sign-off: run 038 (size, structure, crossings, routing, slack, clocks
-  and electrical only) misses size (47,048 cells against 45,000), slack
-  (-169.0 ps setup at SS on the event counters, -16.5 ps hold at FF on the
-  primitive capture registers), clocks (port-register skew 98.4 ps with 179
-  registers over, clock slew 112 ps at TT on 12 pins) and electrical (545
-  slew pins, 1.035 ns worst). Run 036, the last top signed off in more
-  groups, also failed macros (an earlier partition abstract) and lvs (its
-  unfinished route); equiv and rtl pass on it with the present
-  configuration. DRC of the top was stopped after 168 of 516 windows (78
-  minutes) on run 036 and was not run on run 038.
-- Flat timing across the routed levels (run 036) misses setup by 113.1 ps
-  at SS (83.3 ps at an endpoint inside a partition) and hold by 22.0 ps at
-  FF. The top has no views. The scan shift check (17 chains) and the
-  four-state check pass on run 038's top after global routing, with the
-  routed partition of run 035. The RTL is not frozen.
+- Top layout (run 042): built to global routing only. Detailed routing
+  (5 h 12 min on 8 threads for run 038), the final report, GDS, sign-off
+  and the top's views are next. On the second global route's estimates it
+  misses setup by 10.2 ps on result outputs, whose paths start at the
+  output stage's head register, which selects between the two skid entries
+  for every result bit; 44 slew violations remain on those estimates. Its
+  partition views come from run 041 before the threshold swaps, which
+  changed the input buffers of 30 partition pins.
+- Top sign-off (run 038, the last routed top): size (47,048 cells against
+  45,000; the area-oriented ABC script gives 46,190), slack (-169.0 ps
+  setup at SS on the event counters, -16.5 ps hold at FF on the primitive
+  capture registers), clocks (port-register skew 98.4 ps with 179 registers
+  over, clock slew 112 ps at TT on 12 pins) and electrical (545 slew pins)
+  miss; levels fails while its partitions are run 035, and goals needs the
+  bench in the same run.
+- A repair round on a routed database costs a full detailed route with the
+  installed router, which routes every net again in a new session (runs
+  037 and 040), so the top is repaired after global routing instead.
+- Flat timing across the routed levels was last run on runs 036 and 035
+  (setup -113.1 ps at SS, hold -22.0 ps at FF). The scan shift and
+  four-state checks pass on run 038's top and on run 041's partition.
 - Synthesis merges the top's per-partition reset copies into one flop, so
   two partitions share one reset driver; the specification's one copy per
   partition is not in the netlist.
