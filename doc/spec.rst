@@ -849,7 +849,9 @@ first route's estimates back from its SPEF and estimates the nets it
 changes from placement, because the router's incremental mode stopped the
 top three times (GRT-0116, GRT-0183 and GRT-0228). A repair on the routed
 database is no cheaper, since detailed routing in a new session routes
-every net again (run 040).
+every net again (run 040). What stays on the routed top is fixed by
+threshold swaps as in the partition (section 10.1), with setup misses
+moved to faster flavours where hold keeps 10 ps.
 
 11 Clocking
 ===========

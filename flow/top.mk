@@ -107,8 +107,13 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_MK_DIR)/hzc_top/globa
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
-	$(TOP_ORFS) do-finish
+# Threshold swaps are chosen between the fill and the final report
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_PROJECT)/flow/common/final_vt_swap.tcl \
+                            $(TOP_PROJECT)/flow/common/apply_vt_swaps.tcl \
+                            $(TOP_MK_DIR)/hzc_top/pre_final_report.tcl
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/final_vt_swap.tcl RUN_LOG_NAME_STEM=6_1_vt_swap
+	$(TOP_ORFS) do-6_final.sdc do-6_report elapsed
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds
 	$(TOP_ORFS) do-gds ADDITIONAL_GDS=$(PART_RESULTS)/6_final.gds

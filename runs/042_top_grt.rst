@@ -79,3 +79,12 @@ estimates, so the second route moved them by about 40 ps. Detailed routing,
 the final report, sign-off and the top's views were not run in this
 session; the database at global route (5_1_grt.odb) is the starting point
 of the next run.
+
+Threshold swaps on the routed top. The swap step that fixed the
+partition's last hold misses now also fixes setup, by moving the slowest
+stage of each failing path one flavour faster while hold at its output
+keeps 10 ps. It was tried on run 038's routed top (2 threads, not written
+back): 590 setup swaps took setup from -169.0 to -79.9 ps on the in-flow
+extraction, which read the same -169.0 ps as sign-off; 15 hold swaps left
+hold at -13.8 ps, whose primitive-capture paths had no cell with 40 ps of
+setup to spare. The top's final report applies the step from run 042 on.

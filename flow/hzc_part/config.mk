@@ -117,6 +117,8 @@ export SKIP_REPORT_METRICS          = 1
 export PRE_FINAL_REPORT_TCL         = $(COMMON_FLOW)/apply_vt_swaps.tcl
 export VT_SWAP_HOLD_PS              = 3
 export VT_SWAP_SETUP_PS             = 40
+export VT_SWAP_SETUP_TARGET_PS      = 0
+export VT_SWAP_HOLD_KEEP_PS         = 10
 # The placement with the per-field forward selects kept 28 overflow, 17 on
 # M6, after the stock 30 congestion iterations, and none after 48 (run 039).
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
