@@ -106,5 +106,14 @@ exceptions and goals, and wrote its figures to runs/signoff.csv::
     SIGNOFF FAIL hzc_part (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The row was removed, and with the ECO 1 reserve met its row went too. The
-partition's views for the top come from this database, one corner per
-session.
+whole run was repeated on the same database with the row gone (5 jobs,
+27 min) and gave the partition's first pass::
+
+    SIGNOFF PASS hzc_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +5.6 ps at SS, hold +2.3 ps at FF, port-register skew 31.3 ps,
+clock-pin slew 21.4 ps at TT and IR drop 0.52% (SRAM power from the
+configuration, an estimate). The ECO 1 reserve, scan shift (2 chains,
+2,263 flops in the longest) and the four-state run pass on the swapped
+database as well. The partition's views for the top come from it, one
+corner per session; their LEF equals run 041's.
