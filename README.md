@@ -126,7 +126,8 @@ before its final report.
   partition views come from run 041 before the threshold swaps, which
   changed the input buffers of 30 partition pins.
 - Top sign-off (run 038, the last routed top): size (47,048 cells against
-  45,000; the area-oriented ABC script gives 46,190), slack (-169.0 ps
+  45,000; the area-oriented ABC script gives 46,190 and with Yosys's own
+  ABC pass 46,241, so the limit needs an RTL change), slack (-169.0 ps
   setup at SS on the event counters, -16.5 ps hold at FF on the primitive
   capture registers), clocks (port-register skew 98.4 ps with 179 registers
   over, clock slew 112 ps at TT on 12 pins) and electrical (545 slew pins)
