@@ -10,7 +10,7 @@ walker, the update router, the result collector and the register file. The
 partition, hzc_part, holds a quarter of one eye's depth store in four 64x256
 banks and one 128x64 coarse store, and is placed eight times.
 
-![Routed partition, run 039](runs/hzc_part_final.png)
+![Routed partition, run 041v](runs/hzc_part_final.png)
 
 The design is **not signed off**: the partition is, the top is not. The
 partition (picture above) is routed to GDS on its 46% outline with no
@@ -18,15 +18,14 @@ routing violation (run 041), with a copy of the new value per field in its
 merge unit, which met the ECO 1 timing reserve (+204.3 ps against 150 ps).
 Its last hold miss (0.7 ps at FF) was fixed by 67 threshold swaps on the
 routed database (run 041v), and its whole sign-off run gives
-`SIGNOFF PASS hzc_part: 28 passed`. The top's last routed
-layout (run 038, partitions of run 035) passes 18 sign-off groups,
-gate-level simulation, IR, LVS, macros and DRC (on 516 sampled windows)
-included, and misses size, slack (-169.0 ps setup, -16.5 ps hold), clocks
-and electrical. The
-top was built again to global routing with the partitions of run 041, a
-tree that feeds partition pins, gated branches and port leaves in measured
-rounds, and a repair after a first global route (run 042): -10.2 ps setup
-and +5.5 ps hold on its estimates, with no overflow. It is not yet
+`SIGNOFF PASS hzc_part: 28 passed`. The top's last routed layout (run 038,
+partitions of run 035) passes 18 sign-off groups, gate-level simulation,
+IR, LVS, macros and DRC (on 516 sampled windows) included, and misses size,
+slack (-169.0 ps setup, -16.5 ps hold), clocks and electrical. The top was
+built again to global routing with the partitions of run 041, a tree that
+feeds partition pins, gated branches and port leaves in measured rounds,
+and a repair after a first global route (run 042): -10.2 ps setup and
++5.5 ps hold on its estimates, with no overflow. It is not yet
 detail-routed. The partition RTL is frozen at commit 5ec5f41 with its
 128.304 x 191.160 um outline; the top RTL is not frozen yet (specification,
 section 17).
