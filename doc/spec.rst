@@ -414,6 +414,18 @@ only after all older updates have reached its line buffer, and updates behind
 it are in the fold. Once no update is in flight and no super-tile is stale,
 M[s] equals the true maximum.
 
+The 64 maxima are held in flops, and the four links write them through one
+compare each. When several links raise the same super-tile in one cycle, only
+the largest raise is kept, so at most one link writes an entry. The kept
+raises are registered with the decode of their super-tiles, one select bit
+per link and entry. In the next cycle each link reads the entry of its
+super-tile through a 64:1 select, compares its raise with that value, or with
+the refresh value if the refresh writes the same super-tile in that cycle,
+and offers the larger one to the entry. An entry therefore holds no
+comparator, only its flops and the choice among the values offered to it.
+With a comparator in every entry the maxima took 16,795 logic cells, against
+9,819 in this form (section 10.2).
+
 After a core reset M[s] is 16'hFFFF, no super-tile is stale, and the depth
 store is undefined until it is cleared by coarse-tile clears. Since a clear is
 reported as lowering, clearing the screen marks all super-tiles stale. In
@@ -564,7 +576,8 @@ asynchronous reset. Only control state is reset (valid bits, pointers,
 counters), never wide data. In each domain the flops that drive ready, credit
 and acknowledge ports clear at the first edge k of the synchronized reset.
 The partitions' rst_n pins follow from a pipelined copy PART_RESET_STAGES = 2
-cycles later, one copy per partition. Each partition registers rst_n once
+cycles later, one copy per partition. The copies are kept through
+synthesis, which would otherwise merge them into one flop. Each partition registers rst_n once
 more before it fans out to its control flops, because the pin arrives late in
 the cycle from the spine. Its five credit and valid output flops also clear on
 the pin itself, so that they are low at the second low edge from any power-up
@@ -823,10 +836,70 @@ routing left most of its violations there (run 036). A density of 42% left
 about as many after two passes and put the walker's credit counters in the
 middle of the spine, 143 ps short of setup after placement (run 038).
 
-The top has 51,415 cells after synthesis (run 024), with 11,212 flops, against the
-hand-off sheet's estimate of 15,000. The difference is storage at the
-depths that the interfaces fix: the response skids, the link queues, the
-output buffer, the super-tile maxima and the tag FIFO.
+Sign-off holds the synthesized top to 45,000 logic cells, buffers and ties
+aside, which is 1.5 times the planned 30,000. The top synthesizes to 39,969
+logic cells (44,017 in all) with 11,318 flops, against the hand-off sheet's
+estimate of 15,000. The difference is storage at the depths that the
+interfaces and credit loops fix. The table below gives the logic cells of
+each unit, flops included, from a synthesis that keeps the hierarchy. It was
+taken before the reset copies were kept (section 8.2), and its total differs
+from the flat count by a few hundred cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Unit
+     - Logic cells
+     - Flops
+   * - super-tile maxima
+     - 9,819
+     - 1,429
+   * - response skids (8 x 6 entries of 68 bits)
+     - 8,112
+     - 3,336
+   * - capture, early test and primitive queue
+     - 6,140
+     - 1,324
+   * - link capture and queues
+     - 4,864
+     - 1,800
+   * - refresh engine
+     - 2,721
+     - 294
+   * - output stage
+     - 2,422
+     - 1,197
+   * - router
+     - 2,102
+     - 512
+   * - tag FIFO, step assembly and response credits
+     - 1,995
+     - 638
+   * - core registers and event counts
+     - 1,234
+     - 367
+   * - walker
+     - 792
+     - 197
+   * - register file
+     - 479
+     - 203
+   * - resets
+     - 18
+     - 8
+   * - total
+     - 40,698
+     - 11,305
+
+The storage depths stay as they are. The link queues hold the eight credits
+that the interface grants. Because prim_ready is registered, at one
+primitive per cycle it must count four primitives still on their way to the
+walker, so the primitive queue needs five entries. The response skids are
+sized by the response loop (section 6), and the tag FIFO holds one tag for
+each of the 16 steps that the request credits let into flight. The maxima
+were rebuilt with one compare per link instead (section 5.2), which took
+6,976 logic cells off that unit.
 
 The spine is sized by the wires that cross it. Just west of the centre, a
 section carries the responses of the four western partitions (4 x 70), the
@@ -1017,9 +1090,9 @@ power while the links are busy.
 
 Note that a register under these gates must not hold its value through a data
 mux whose select is the late condition alone, because synthesis turns such a
-mux into a second ICG with that condition as its enable. The select of an
-M[s] entry compares the raise with the held value itself, and synthesis keeps
-it as data.
+mux into a second ICG with that condition as its enable. An M[s] entry takes
+an AND-OR of the values that the links and the refresh offer it, each already
+compared with the held value, and synthesis keeps it as data.
 
 12 Timing budgets
 =================
@@ -1062,6 +1135,17 @@ The pin wire is then the whole path inside, about 190 um and 165 ps at SS
 with repeaters when the flops stand at the spine end of the channel. The
 capture and credit registers add two cycles to the link credit loop
 (section 6).
+
+The result outputs are driven from the two entries of the output stage
+through one select per bit. The select is the head register, corrected by a
+transfer seen one cycle late (shown and ready_seen). One head register drove
+about 580 selects through a buffer tree, and on the placed top the result
+outputs missed setup by about 10 ps through it. The select is therefore
+formed nine times, each from its own copies of the three registers, which
+are kept through synthesis and updated alike. Each select drives one group
+of bits whose pins lie together on the east edge, namely eight groups of 64
+mask bits and one of the 71 accept and tag bits at the spine. res_ready then
+drives ten flops, ready_seen and its nine copies.
 
 12.2 Partition ports
 --------------------
@@ -1257,9 +1341,12 @@ aims at.
 The partition RTL is frozen at commit 5ec5f41, with the partition outline
 of section 10.1 (die 128.304 x 191.160 um, core 126.144 x 189.000 um). Its
 routed layout passes every sign-off group with it (run 041v). The top RTL
-is not frozen yet. Its last global route misses setup on the result outputs
-through the output stage's head register, and its cell count is above the
-sign-off limit, and both may need an RTL change. The top outline of
+is not frozen yet. Its last global route missed setup on the result outputs
+through the output stage's head register, and its cell count was above the
+sign-off limit. The RTL now gives each group of result bits its own copies
+of the select registers (section 12.1) and builds the maxima with one
+compare per link (section 5.2), which brings the count to 39,969 logic
+cells. Neither change has been placed yet. The top outline of
 section 10.2 (die 596.754 x 424.710 um) stays as it is. From the freeze
 on, a change to frozen RTL needs a reason from a report, a review or a
 failing test, and ECO 1 is applied to the frozen partition as a script on

@@ -29,7 +29,7 @@ module hzc_max_table
   logic [DEPTH_W-1:0]   fold_value;
 
   // Of several raises to one tile only the largest survives, so that at most
-  // one write port reaches each entry.
+  // one link writes each entry.
   always_comb begin
     discard = '0;
     for (int a = 0; a < UPD_LINKS; a++) begin
@@ -63,38 +63,35 @@ module hzc_max_table
   // Entry decode
   // ==========================================================================
 
-  logic [SUPER_TILES-1:0]      raise_next;
-  logic [SUPER_TILES-1:0][1:0] link_next;
-  logic [SUPER_TILES-1:0]      refresh_next;
+  logic [UPD_LINKS-1:0][SUPER_TILES-1:0] hit_next;
+  logic [UPD_LINKS-1:0]                  same_next;
+  logic [SUPER_TILES-1:0]                refresh_next;
 
-  // Surviving raises have distinct tiles, so each entry matches one link at
-  // most and the link number can be merged with an OR.
+  // Surviving raises have distinct tiles, so each entry is hit by one link
+  // at most.
   always_comb begin
-    for (int s = 0; s < SUPER_TILES; s++) begin
-      raise_next[s] = 1'b0;
-      link_next[s]  = '0;
-      for (int n = 0; n < UPD_LINKS; n++) begin
-        logic match;
-
-        match         = survivor[n] & (raise_tile[n] == TILE_W'(s));
-        raise_next[s] = raise_next[s] | match;
-        link_next[s]  = link_next[s] | ({2{match}} & 2'(n));
+    for (int n = 0; n < UPD_LINKS; n++) begin
+      for (int s = 0; s < SUPER_TILES; s++) begin
+        hit_next[n][s] = survivor[n] & (raise_tile[n] == TILE_W'(s));
       end
+      same_next[n] = survivor[n] & refresh_due & (raise_tile[n] == refresh_tile);
+    end
+    for (int s = 0; s < SUPER_TILES; s++) begin
       refresh_next[s] = refresh_due & (refresh_tile == TILE_W'(s));
     end
   end
 
   // ==========================================================================
-  // Write candidates
+  // Candidate registers
   // ==========================================================================
 
-  logic                              candidate_clk;
-  logic [UPD_LINKS-1:0][DEPTH_W-1:0] candidate_max;
-  logic [SUPER_TILES-1:0][1:0]       entry_link;
-  logic [SUPER_TILES-1:0]            entry_raise;
-  logic [SUPER_TILES-1:0]            entry_refresh;
-  logic                              clearing;
-  logic [DEPTH_W-1:0]                refresh_level;
+  logic                                  candidate_clk;
+  logic [UPD_LINKS-1:0][DEPTH_W-1:0]     candidate_max;
+  logic [UPD_LINKS-1:0][SUPER_TILES-1:0] link_hit;
+  logic [UPD_LINKS-1:0]                  refresh_same;
+  logic [SUPER_TILES-1:0]                refresh_hit;
+  logic                                  clearing;
+  logic [DEPTH_W-1:0]                    refresh_level;
 
   hzc_clock_gate u_candidate_gate (
     .clk       (clk_core),
@@ -105,53 +102,84 @@ module hzc_max_table
 
   always_ff @(posedge candidate_clk) begin
     candidate_max <= raise_max;
-    entry_link    <= link_next;
   end
 
   // Reset loads the far depth into every entry through the refresh path
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      entry_raise   <= '0;
-      entry_refresh <= '1;
-      clearing      <= 1'b1;
+      link_hit     <= '0;
+      refresh_same <= '0;
+      refresh_hit  <= '1;
+      clearing     <= 1'b1;
     end else begin
-      entry_raise   <= raise_next;
-      entry_refresh <= refresh_next;
-      clearing      <= 1'b0;
+      link_hit     <= hit_next;
+      refresh_same <= same_next;
+      refresh_hit  <= refresh_next;
+      clearing     <= 1'b0;
     end
   end
 
   assign refresh_level = refresh_max | {DEPTH_W{clearing}};
 
   // ==========================================================================
+  // Compare per link
+  // ==========================================================================
+
+  logic [SUPER_TILES-1:0][DEPTH_W-1:0] stored;
+  logic [UPD_LINKS-1:0][DEPTH_W-1:0]   write_value;
+  logic                                refresh_alone;
+
+  // Each link reads its own entry and compares once, so that no entry holds
+  // a comparator. A raise meeting the refresh write of its tile is compared
+  // with the refresh value instead, which already holds every earlier
+  // update, and the larger of the two is written.
+  for (genvar n = 0; n < UPD_LINKS; n++) begin : g_link
+    logic [DEPTH_W-1:0] current;
+    logic [DEPTH_W-1:0] base;
+
+    always_comb begin
+      current = '0;
+      for (int s = 0; s < SUPER_TILES; s++) begin
+        current = current | ({DEPTH_W{link_hit[n][s]}} & stored[s]);
+      end
+    end
+
+    assign base           = refresh_same[n] ? refresh_level : current;
+    assign write_value[n] = (candidate_max[n] > base) ? candidate_max[n] : base;
+  end
+
+  assign refresh_alone = !(|refresh_same);
+
+  // ==========================================================================
   // Entry writes
   // ==========================================================================
 
-  // Each gate opens on the registered decode alone. The value compare stays
-  // on the data side, where a raise at or below the stored value writes the
-  // stored value back. A raise and a refresh in the same cycle keep the
-  // larger value, and the refresh value already holds every earlier update.
+  // Each gate opens on registered decodes alone. A raise at or below the
+  // stored value writes the stored value back, and a refresh that meets a
+  // raise of its tile is left to the raise.
   for (genvar s = 0; s < SUPER_TILES; s++) begin : g_entry
     logic               entry_clk;
-    logic [DEPTH_W-1:0] raise_value;
-    logic [DEPTH_W-1:0] base;
-    logic [DEPTH_W-1:0] stored;
+    logic [DEPTH_W-1:0] next;
 
-    assign raise_value = candidate_max[entry_link[s]];
-    assign base        = entry_refresh[s] ? refresh_level : stored;
+    always_comb begin
+      next = {DEPTH_W{refresh_hit[s] & refresh_alone}} & refresh_level;
+      for (int n = 0; n < UPD_LINKS; n++) begin
+        next = next | ({DEPTH_W{link_hit[n][s]}} & write_value[n]);
+      end
+    end
 
     hzc_clock_gate u_gate (
       .clk       (clk_core),
-      .enable    (entry_raise[s] | entry_refresh[s]),
+      .enable    (link_hit[0][s] | link_hit[1][s] | link_hit[2][s] | link_hit[3][s] | refresh_hit[s]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= (entry_raise[s] && raise_value > base) ? raise_value : base;
+      stored[s] <= next;
     end
 
-    assign maxima[s] = stored;
+    assign maxima[s] = stored[s];
   end
 
 endmodule

@@ -31,7 +31,18 @@ module hzc_reset_pipe
     for (int stage = 1; stage < PART_RESET_STAGES - 1; stage++) begin
       delay[stage] <= delay[stage-1];
     end
-    rst_logic_n <= {COPIES{delay[PART_RESET_STAGES-2]}};
+  end
+
+  // The copies carry keep because synthesis merges registers that hold one
+  // value, and one flop would then drive the resets of several loads.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    logic stage;
+
+    (* keep *) always_ff @(posedge clk) begin
+      stage <= delay[PART_RESET_STAGES-2];
+    end
+
+    assign rst_logic_n[copy] = stage;
   end
 
 endmodule

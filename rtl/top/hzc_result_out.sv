@@ -16,21 +16,23 @@ module hzc_result_out
   output result_t result
 );
 
-  result_t    entry [2];
-  logic [1:0] filled;
-  logic       head;
-  logic       tail;
-  logic       shown;
-  logic       ready_seen;
-  logic       taken;
-  logic       current;
+  localparam int GROUP_W = 64;
+  localparam int GROUPS  = RESULT_W / GROUP_W;
+
+  logic [1:0][RESULT_W-1:0] entry;
+  logic [1:0]               filled;
+  logic                     head;
+  logic                     tail;
+  logic                     shown;
+  logic                     ready_seen;
+  logic                     taken;
+  logic                     current;
 
   // res_ready only goes into a flop. A transfer at the last edge is known
   // one cycle late, so the ports already show the next entry in that cycle.
   assign taken     = shown & ready_seen;
   assign current   = head ^ taken;
   assign res_valid = filled[current];
-  assign result    = entry[current];
   assign space     = !(&filled) | taken;
 
   // ---------------------------------------------------------------- state
@@ -74,5 +76,42 @@ module hzc_result_out
 
     assign entry[i] = stored;
   end
+
+  // ---------------------------------------------------------------- output select
+  // Each group of result bits takes its entry select from its own copies of
+  // the head, shown and ready_seen registers, so that no select net spans
+  // the east edge. One select drove all 583 bits through a buffer tree and
+  // the result outputs missed setup through it. The groups follow the pin
+  // order: eight of 64 mask bits, and the accept bits with the tag at the
+  // spine. The copies carry keep because synthesis would otherwise merge
+  // registers that hold one value.
+  logic [RESULT_W-1:0] selected;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int LOW  = g * GROUP_W;
+    localparam int HIGH = (g == GROUPS - 1) ? RESULT_W - 1 : LOW + GROUP_W - 1;
+
+    logic head_copy;
+    logic shown_copy;
+    logic ready_copy;
+    logic select;
+
+    (* keep *) always_ff @(posedge clk_core) begin
+      if (!rst_port_n) begin
+        head_copy  <= 1'b0;
+        shown_copy <= 1'b0;
+        ready_copy <= 1'b0;
+      end else begin
+        head_copy  <= select;
+        shown_copy <= res_valid;
+        ready_copy <= res_ready;
+      end
+    end
+
+    assign select             = head_copy ^ (shown_copy & ready_copy);
+    assign selected[HIGH:LOW] = select ? entry[1][HIGH:LOW] : entry[0][HIGH:LOW];
+  end
+
+  assign result = selected;
 
 endmodule
