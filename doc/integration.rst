@@ -101,7 +101,8 @@ below. The credit rules are those of Chertan-HZC interface, section 6.2.
 
 A core reset alone therefore leaves no stale credit at the backend. To keep a
 link at one update per cycle, the backend must send with a returned credit
-within two cycles of its pulse (Chertan-HZC specification, section 6).
+no later than four cycles after its pulse (Chertan-HZC specification,
+section 6).
 
 5 Register port
 ===============

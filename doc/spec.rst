@@ -218,7 +218,8 @@ rows outer. A primitive takes max(n0, n1) steps, where n_v is the number of
 super-tiles in view v's range. A view that has run out of super-tiles gets an
 idle request, which reads no memory and returns an empty response, so all
 partitions answer each step in order. The walker sends a step only when it
-holds a request credit for all eight partitions. A one-step primitive leaves
+holds a request credit for all eight partitions and a step credit for the
+collector's tag FIFO. A one-step primitive leaves
 the walker in one cycle, so one-step primitives flow at one per cycle.
 
 The collector captures straight from the partition output registers into a
@@ -441,52 +442,110 @@ it.
 The boundaries inside the block are flow-controlled by credits, and each
 partition port is a flop on both sides. A receiver grants its depth as credit
 pulses after reset, and returns one pulse when it frees an entry. A credit
-loop is the number of cycles from spending a credit to spending it again
-without backpressure. The loops below are counted from the stages of sections
-3 and 5. In the partition RTL req_credit is returned in the cycle of rsp_valid
-at the earliest, and upd_credit 3 cycles after upd_valid when the update
-leaves the queue at once (Chertan-HZC interface, section 11.4).
+loop is the number of cycles from the edge at which a credit is spent, where
+the receiver samples the valid, to the first edge at which the credit
+returned for that entry can be spent again, without backpressure. Every cycle
+of a loop is one register. In the partition RTL req_credit is returned in the
+cycle of rsp_valid at the earliest, and upd_credit 3 cycles after upd_valid
+when the update leaves the queue at once (Chertan-HZC interface, section
+11.4).
+
+The loops are listed below with the registers that make them up, in order
+from the sender. The spare is the depth less the loop.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 16 38 12 12
+   :widths: 20 10 46 12 12
 
    * - Credit
      - Depth
-     - Loop
+     - Loop registers
      - Cycles
      - Spare
    * - request (REQ_DEPTH)
      - 16
-     - walker, spine, input, response out (entry freed), pulse, top capture
-     - 8
-     - 8
+     - walker spine register (req_valid), partition input register, bank
+       address register, bank SRAM read, response and credit output
+       registers (rsp_valid, req_credit), walker credit count
+     - 6
+     - 10
    * - response (RSP_DEPTH)
      - 6
-     - output register, collector capture, pop and pulse, partition capture
-     - 4
-     - 2
+     - response output register (rsp_valid), collector skid and step-ready
+       flag, rsp_credit register, partition input register, response credit
+       count
+     - 5
+     - 1
    * - partition update (UPD_DEPTH)
      - 4
-     - router out, spine, input, queue exit, pulse, top capture
-     - 6
-     - -2
+     - router output register (upd_valid), partition input register, update
+       queue entry, upd_credit register, router credit count
+     - 5
+     - -1
    * - link (UPD_LINK_DEPTH)
      - 8
-     - capture, queue, router out (entry freed), credit register, pulse,
-       then the backend
-     - 6 + backend
-     - 2 - backend
+     - link capture register, link queue entry, credit register at the queue,
+       credit register at the pin (updN_credit), then the backend
+     - 4 + b
+     - 4 - b
+   * - step (TAG_DEPTH)
+     - 16
+     - walker tag register (tag_valid), the four registers of the request
+       path to the partition's response, collector skid and step-ready flag,
+       step return register, walker step credit count
+     - 8
+     - 8
 
-The spare request entries let a bank run up to eight tests ahead of a bank
-that is busy with updates. The response depth lets the skid absorb all
-responses in flight when res_ready falls. The partition update loop is longer
-than its depth, so one partition takes at most four updates in six cycles
-(0.67 per cycle). The view's two links deliver at most 0.5 per partition per
-cycle when their updates are spread over the four partitions, so the limit
-binds only on bursts to one partition. The link depth sustains one update per
-cycle on a link when the backend spends a returned credit within two cycles
-of the pulse.
+In the link row b is the number of cycles from the cycle in which updN_credit
+is high to the cycle in which the backend drives updN_valid with that credit.
+A backend that sends in the cycle of the pulse has b = 0, and one that
+registers the pulse first has b = 1.
+
+The loops are counted from the RTL registers. They were also measured once
+in an RTL simulation of hzc_top that is not kept in the repository. The
+sender under test was held to one credit and offered a transfer in every
+cycle, so each transfer waited for the return of the one before it, and the
+spacing of the transfers gave the cycles in the table. The same runs with the
+full depth gave the rates below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Credit
+     - Traffic
+     - Transfers per 1000 cycles
+   * - request
+     - a step offered in every cycle
+     - 1000
+   * - response
+     - a step offered in every cycle
+     - 1000
+   * - partition update
+     - both links of a view send only to one partition
+     - 800
+   * - link, b = 0 to 4
+     - one link sends in every cycle it holds a credit, spread over the
+       four partitions of its view
+     - 1000
+   * - link, b = 5
+     - as above
+     - 889
+   * - link, b = 6
+     - as above
+     - 800
+
+At one step per cycle six request credits are always in the loop, and the
+other ten cover tests that a partition holds back, for example behind
+updates at one of its banks. The response depth covers its loop with one
+entry to spare, and the skids can take every response in flight when
+res_ready falls. The partition update loop is one cycle longer than its
+depth, so one partition takes at most four updates in five cycles (0.8 per
+cycle). The view's two links deliver at most 0.5 per partition per cycle when
+their updates are spread over the four partitions, so the limit binds only on
+bursts to one partition. A link sustains one update per cycle when b is at
+most 4, which means that the backend must send with a returned credit no
+later than four cycles after its pulse.
 
 7 Throughput and memory budgets
 ===============================
@@ -897,7 +956,7 @@ that the interface grants. Because prim_ready is registered, at one
 primitive per cycle it must count four primitives still on their way to the
 walker, so the primitive queue needs five entries. The response skids are
 sized by the response loop (section 6), and the tag FIFO holds one tag for
-each of the 16 steps that the request credits let into flight. The maxima
+each of the 16 steps that the step credits let into flight. The maxima
 were rebuilt with one compare per link instead (section 5.2), which took
 6,976 logic cells off that unit.
 
@@ -987,7 +1046,7 @@ write-data cycle pays the offset out of short flop-to-pin paths, and leaves
 queue flops. The offsets as built are given in the run records.
 
 11.2 Top tree
-------------
+-------------
 
 The top tree drives about 11,000 top flops, about 200 clock gates and the
 eight partition clock pins from clk_core at the west edge. It is built in
