@@ -41,4 +41,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 040,hzc_top,detailed route (stopped),-123.4,-1543,-3.6,,,,"repair round on run 038's routed database on its own extraction: setup -169.0 to -123.4 ps, hold -13.8 to -3.6 ps, slew pins 545 to 145, 472 cells changed; incremental global routing from the database's guides stopped on GRT-0228, and detailed routing in a new session routed every net again (232,266 violations a tenth into the first pass), so the round was stopped without a database"
 041,hzc_part,gds,5.6,0,-0.7,0,0,4808,"from synthesis with a copy of the new value per field, the compares repaired to a 600 ps budget and the port hold step aiming at 8 ps: no overflow, routed in five passes (1 h 35 min); sign-off: 27 groups pass, setup +5.6 ps, hold -0.7 ps at FF on rst_n to pmx_reply_valid; ECO 1 reserve +204.3 ps (run 039: -107.1)"
 041v,hzc_part,gds,5.6,0,2.3,0,0,4808,"run 041's routed database with 67 threshold swaps chosen in their own session and applied by the final report: every sign-off group passes but the pending row that slack no longer needed (swaps in the final report's session lost 5 M2 wires from the GDS, and with 15 ps of setup kept left -3.5 ps at SS)"
-042,hzc_top,global route,-10.2,-35,5.5,0,,,"partitions of run 041; tree with fed partition pins, gated branches and port leaves (pins -1.2 to +14.1 ps of target at SS, no branch over 30 ps, 1,906 hold buffers, +5.2 and -6.1 ps); global route, repair on its estimates with 30 ps setup margin, second global route with no overflow: -10.2 ps setup (result outputs from the output stage's head register), 44 slew violations on estimates; not detail-routed"
+042,hzc_top,gds,5.6,0,8.1,0,0,,"partitions of run 041; tree with fed partition pins, gated branches and port leaves (1,906 hold buffers); global route, repair on its estimates, second global route with no overflow (-10.2 ps setup on estimates); detailed route from that database on 14 threads, 20 passes, 4 h 47 min, no violation; 155 threshold swaps chosen on the routed extraction (-61.7 ps setup, -6.0 ps hold) and applied by the final report: +5.6 ps setup, +8.1 ps hold at SS on its own extraction; top RTL of commit 14388f1"

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. 042_top_grt.rst : top with fed clock branches, to global route
+.. 042_top_route.rst : top with fed clock branches, routed to GDS
 .. ============================================================================
 
-042 Top with fed clock branches, to global route
-================================================
+042 Top with fed clock branches, routed to GDS
+==============================================
 
 Run 042 takes the top from synthesis to global routing with the partitions
 of run 041 (views of its routed database before the threshold swaps), on 8
@@ -75,10 +75,8 @@ buffer tree to the port::
     res_mask1[25] (output)                         -4.56 (VIOLATED)
 
 The repair had left these paths 30 ps clear on the first route's
-estimates, so the second route moved them by about 40 ps. Detailed routing,
-the final report, sign-off and the top's views were not run in this
-session; the database at global route (5_1_grt.odb) is the starting point
-of the next run.
+estimates, so the second route moved them by about 40 ps. The database at
+global route (5_1_grt.odb) was detail-routed in a later session.
 
 Threshold swaps on the routed top. The swap step that fixed the
 partition's last hold misses now also fixes setup, by moving the slowest
@@ -88,3 +86,58 @@ back): 590 setup swaps took setup from -169.0 to -79.9 ps on the in-flow
 extraction, which read the same -169.0 ps as sign-off; 15 hold swaps left
 hold at -13.8 ps, whose primitive-capture paths had no cell with 40 ps of
 setup to spare. The top's final report applies the step from run 042 on.
+
+Detailed routing. The router ran from the saved global route on 14 threads
+(the top RTL at commit 14388f1) and ended with no violation after 20
+passes in 4 h 47 min, with 970,275 um of wire and 793,544 vias, and no
+antenna violation. The violation counts after each pass were::
+
+    31664 8070 6694 899 441 234 212 154 123 79 69 47 24 14 14 14 1 1 1 0
+
+Two passes on guide tiles (the 10th and 11th) ran on one thread for 1 h 46
+min in all, on fewer than 80 violations. The report written after the 10th
+pass puts all 69 of them in the spine centre (x 300 to 347 um, y 215 to
+228 um), half of them shorts and end-of-line spacing on M2 to M4 beside a
+VDD strap::
+
+    violation type: Short
+            srcs: net:net18072 net:VDD
+            bbox = (330.9200, 221.6640) - (331.0240, 221.6820) on Layer M4
+
+Run 038 took 5 h 12 min on 8 threads for the same kind of tail.
+
+Final report. The swap step read the routed database at -61.7 ps setup
+(update data registers of the router, part_upd_data) and -6.0 ps hold at
+SS on its own extraction, and chose 155 threshold swaps (146 for setup,
+9 for hold). The final report applied them, extracted again and reads::
+
+    Routed hzc_top at the slow corner (SS, 0.63 V, 100 C), extracted parasitics
+    worst slack max 5.6
+    tns max 0.0
+    worst slack min 8.1
+
+The swap session's own timing after the swaps (-1342.7 ps) is not a
+figure of the design: that session changes masters after reading its
+SPEF, and its last report was not repeated with parasitics read again.
+The merged GDS holds the partition of run 041v. The layout picture
+(runs/hzc_top_final.png) is this run's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item, routed top (own extraction, SS)
+     - Run 038
+     - Run 042
+   * - Setup, hold at SS
+     - -169.0 ps, -16.5 ps (sign-off, FF hold)
+     - +5.6 ps, +8.1 ps
+   * - Detailed routing
+     - 5 h 12 min, 8 threads, 31 passes
+     - 4 h 47 min, 14 threads, 20 passes
+   * - Threshold swaps
+     - none
+     - 155
+
+Not yet run on this database when this record was written: the sign-off
+command, flat timing, the top's views and the scan and four-state checks.
