@@ -10,25 +10,23 @@ walker, the update router, the result collector and the register file. The
 partition, hzc_part, holds a quarter of one eye's depth store in four 64x256
 banks and one 128x64 coarse store, and is placed eight times.
 
-![Routed partition, run 041v](runs/hzc_part_final.png)
+![Routed top with its eight partitions, run 042](runs/hzc_top_final.png)
 
 The design is **not signed off**: the partition is, the top is not. The
-partition (picture above) is routed to GDS on its 46% outline with no
-routing violation (run 041), with a copy of the new value per field in its
-merge unit, which met the ECO 1 timing reserve (+204.3 ps against 150 ps).
-Its last hold miss (0.7 ps at FF) was fixed by 67 threshold swaps on the
-routed database (run 041v), and its whole sign-off run gives
-`SIGNOFF PASS hzc_part: 28 passed`. The top's last routed layout (run 038,
-partitions of run 035) passes 18 sign-off groups, gate-level simulation,
-IR, LVS, macros and DRC (on 516 sampled windows) included, and misses size,
-slack (-169.0 ps setup, -16.5 ps hold), clocks and electrical. The top was
-built again to global routing with the partitions of run 041, a tree that
-feeds partition pins, gated branches and port leaves in measured rounds,
-and a repair after a first global route (run 042): -10.2 ps setup and
-+5.5 ps hold on its estimates, with no overflow. It is not yet
-detail-routed. The partition RTL is frozen at commit 5ec5f41 with its
-128.304 x 191.160 um outline; the top RTL is not frozen yet (specification,
-section 17).
+partition is routed to GDS on its 46% outline with no routing violation
+(run 041), and with 67 threshold swaps on the routed database its whole
+sign-off run gives `SIGNOFF PASS hzc_part: 28 passed` (run 041v). The top
+(picture above) was routed to GDS with those partitions (run 042): no
+routing violation after 20 passes, and after 155 threshold swaps on the
+routed database +5.6 ps setup and +8.1 ps hold at SS on the final report's
+own extraction (run 038: -169.0 and -16.5 ps at sign-off). Its sign-off
+run had not finished at this commit, so the top's sign-off figures in the
+table below are still run 038's. After run 042 the top RTL was changed to
+meet the size limit (39,969 logic cells against 45,000, was 47,048) and to
+split the result outputs' select, so run 042's layout is of the previous
+top RTL (commit 14388f1); the new top is run 043. The partition RTL is
+frozen at commit 5ec5f41 with its 128.304 x 191.160 um outline; the top RTL
+is not frozen yet (specification, section 17).
 
 ## Targets and measured results
 
@@ -55,7 +53,8 @@ typical-only views and are estimates.
 | SRAM clock ahead of the flops' mean | about 50 ps | 76 to 89 ps, with the buffer at the SRAMs' centre | runs 033 and 035 |
 | Top setup at SS after placement | worst slack at least -47 ps | 0.0 ps, no endpoint missed, at density 0.55 (run 038: -143.2 ps at 0.42) | run 042 |
 | Top setup and hold at SS and FF after its tree | no violation | setup +5.2 ps, hold -6.1 ps after 1,906 hold buffers (run 038: -119.3 and -21.9 ps after 4,325); after repair on global-route estimates and a second global route -10.2 ps setup (result outputs), +5.5 ps hold | run 042 |
-| Top setup and hold, SS and FF, routed | no violation | setup -169.0 ps at SS (308 endpoints, event counters, no repair after global routing), hold -16.5 ps at FF (193 endpoints, primitive capture registers); run 042 is not yet detail-routed | sign-off run, run 038 |
+| Top setup and hold, SS and FF, routed | no violation | run 042: +5.6 ps setup and +8.1 ps hold at SS on the final report's extraction after 155 threshold swaps, sign-off not finished; run 038 at sign-off: setup -169.0 ps at SS, hold -16.5 ps at FF | final report, run 042; sign-off run, run 038 |
+| Top size after synthesis | at most 45,000 logic cells (buffers and ties aside) | 39,969 (was 47,048 in runs up to 042) | Yosys statistics, commit 47f49ea |
 | Partition utilization at floorplan | 46% | 45.9% (45.7% after placement) | floorplan check, run 032 |
 | Partition outline | 1.5:1 | 128.304 x 191.160 um die (runs up to 031: 123.984 x 184.950 um) | specification, section 10.1 |
 | Top outline | about 1.4:1, channels at most 12 um | 596.754 x 424.710 um die (1.41), 10.4 um channels | specification, section 10.2 |
@@ -116,31 +115,24 @@ before its final report.
 
 ## Open items
 
-- Top layout (run 042): built to global routing only. Detailed routing
-  (5 h 12 min on 8 threads for run 038), the final report, GDS, sign-off
-  and the top's views are next. On the second global route's estimates it
-  misses setup by 10.2 ps on result outputs, whose paths start at the
-  output stage's head register, which selects between the two skid entries
-  for every result bit; 44 slew violations remain on those estimates. Its
-  partition views come from run 041 before the threshold swaps, which
-  changed the input buffers of 30 partition pins.
-- Top sign-off (run 038, the last routed top): size (47,048 cells against
-  45,000; the area-oriented ABC script gives 46,190 and with Yosys's own
-  ABC pass 46,241, so the limit needs an RTL change), slack (-169.0 ps
-  setup at SS on the event counters, -16.5 ps hold at FF on the primitive
-  capture registers), clocks (port-register skew 98.4 ps with 179 registers
-  over, clock slew 112 ps at TT on 12 pins) and electrical (545 slew pins)
-  miss; levels fails while its partitions are run 035, and goals needs the
-  bench in the same run.
+- Top layout: run 042 (previous top RTL) is routed to GDS; its sign-off
+  run, flat timing, the top's views and the scan and four-state checks on
+  it had not finished at this commit. Run 043 (present top RTL) is being
+  built to global routing. Detailed routing of the top takes about 4 h 47
+  min on 14 threads, of which two single-threaded passes on 69 violations
+  in the spine centre took 1 h 46 min (run 042).
+- Top sign-off (run 038, the last top with a finished sign-off run): slack
+  (-169.0 ps setup at SS on the event counters, -16.5 ps hold at FF on the
+  primitive capture registers), clocks (port-register skew 98.4 ps with
+  179 registers over, clock slew 112 ps at TT on 12 pins) and electrical
+  (545 slew pins) missed; levels failed while its partitions were run 035,
+  and goals needs the bench in the same run.
 - A repair round on a routed database costs a full detailed route with the
   installed router, which routes every net again in a new session (runs
   037 and 040), so the top is repaired after global routing instead.
 - Flat timing across the routed levels was last run on runs 036 and 035
   (setup -113.1 ps at SS, hold -22.0 ps at FF). The scan shift and
   four-state checks pass on run 038's top and on run 041's partition.
-- Synthesis merges the top's per-partition reset copies into one flop, so
-  two partitions share one reset driver; the specification's one copy per
-  partition is not in the netlist.
 - The power-up holdoff of the control crossing assumes that rst_reg_n falls
   no more than about 9 ns after rst_core_n at power-up.
 - Surviving mutants judged equivalent under the specification: a line
@@ -156,9 +148,11 @@ before its final report.
   Verilator. An Icarus run of one earlier top netlist gave two unknown bits
   at the head of chain 15's output where Verilator passes; it is not
   explained.
-- The top bench's runs take about 58 s in all, over the 40 s at which the
+- The top bench's runs take 71 to 82 s in all, over the 40 s at which the
   sign-off command notes that gate-level and mutant runs slow down.
-- Top cell count (51,415 after synthesis) is above the plan's 15,000
-  (storage at the chosen depths), and the partition's 32,921 above 24,000.
+- Top cell count (44,017 after synthesis, 39,969 without buffers and ties)
+  is above the hand-off sheet's estimate of 15,000 (storage at the depths
+  that the interfaces and credit loops fix, specification section 10.2),
+  and the partition's 32,921 above 24,000.
 - Misses stand in signoff/pending with their figures. ECO 1, ECO 2 and the
   release are not started.
