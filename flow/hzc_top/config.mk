@@ -140,6 +140,11 @@ export SLEW_MARGIN                  = 30
 export GRT_SETUP_SLACK_MARGIN       = 30
 export GRT_CLOCK_SLEW_SLOW_PS       = 70
 
+# Routed hold at FF read 11.5 ps below the second global route's estimate
+# (+5.5 ps on estimates, -6.0 ps at sign-off, run 042), so the repair after
+# global routing keeps 18 ps of hold margin.
+export GRT_HOLD_SLACK_MARGIN        = 18
+
 # Setup and hold misses left on the routed top are fixed by threshold swaps
 # chosen on the extracted database before the final report. On run 038's
 # routed top they took setup from -169.0 to -79.9 ps (590 swaps) with hold

@@ -91,9 +91,15 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner ${spef_stem}_$corner.spef
 }
 
+# The SDC holds test_mode at 0, so the repair took the net as a constant
+# and left the port driving 108 fF over 500 um (858 ps of slew at sign-off,
+# run 042). The case is lifted for the slew repair alone.
+unset_case_analysis [get_ports test_mode]
 set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 repair_timing_helper -setup
+set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
