@@ -86,6 +86,7 @@ export PLACE_DENSITY         = 0.55
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
+export OUTLIER_DISTANCE_UM   = 100
 export POST_RESIZE_TCL       = $(COMMON_FLOW)/repair_timing.tcl
 export TNS_END_PERCENT       = 100
 
