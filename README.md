@@ -19,9 +19,10 @@ sign-off run gives `SIGNOFF PASS hzc_part: 28 passed` (run 041v). The top
 (picture above) was routed to GDS with those partitions (run 042): no
 routing violation after 20 passes, and after 155 threshold swaps on the
 routed database +5.6 ps setup and +8.1 ps hold at SS on the final report's
-own extraction (run 038: -169.0 and -16.5 ps at sign-off). Its sign-off
-run had not finished at this commit, so the top's sign-off figures in the
-table below are still run 038's. After run 042 the top RTL was changed to
+own extraction. Its sign-off run meets setup at every corner and passes
+bench, equivalence, gate-level simulation, LVS, IR and routing, and misses
+hold by up to 6.0 ps at FF, clock slew at TT on 22 pins and signal slew on
+222 pins (DRC and the last groups had not finished at this commit). After run 042 the top RTL was changed to
 meet the size limit (39,969 logic cells against 45,000, was 47,048) and to
 split the result outputs' select, so run 042's layout is of the previous
 top RTL (commit 14388f1); the new top is run 043. The partition RTL is
@@ -50,6 +51,7 @@ typical-only views and are estimates.
 | Partition slew at SS | within the library limit | no pin over at any corner (run 035: 19 at SS) | sign-off run, run 041v |
 | Partition DRC, LVS, IR (own level), gate-level simulation | clean, within 1%, pass | pass, pass, 0.52%, pass | sign-off run, run 041v |
 | Partition port-register skew | within the command's limit | 31.3 ps (at most 46.9) | sign-off run, run 041 |
+| Top port-register skew and clock slew | within the command's limits, clock slew 60 ps at TT | skew within the limit at every corner (run 038: 98.4 ps against 46.9); clock slew 124.2 ps at TT on 22 of 11,212 clock pins (regclk, register file) | sign-off run, run 042 |
 | SRAM clock ahead of the flops' mean | about 50 ps | 76 to 89 ps, with the buffer at the SRAMs' centre | runs 033 and 035 |
 | Top setup at SS after placement | worst slack at least -47 ps | 0.0 ps, no endpoint missed, at density 0.55 (run 038: -143.2 ps at 0.42) | run 042 |
 | Top setup and hold at SS and FF after its tree | no violation | setup +5.2 ps, hold -6.1 ps after 1,906 hold buffers (run 038: -119.3 and -21.9 ps after 4,325); after repair on global-route estimates and a second global route -10.2 ps setup (result outputs), +5.5 ps hold | run 042 |
@@ -115,18 +117,19 @@ before its final report.
 
 ## Open items
 
-- Top layout: run 042 (previous top RTL) is routed to GDS; its sign-off
-  run, flat timing, the top's views and the scan and four-state checks on
-  it had not finished at this commit. Run 043 (present top RTL) is being
-  built to global routing. Detailed routing of the top takes about 4 h 47
+- Top layout: run 042 (previous top RTL) is routed to GDS; its DRC, flat
+  timing, the top's views and the scan and four-state checks on it had not
+  finished at this commit. Run 043 (present top RTL, with the placement and
+  repair changes made for run 042's misses) is being built to global
+  routing. Detailed routing of the top takes about 4 h 47
   min on 14 threads, of which two single-threaded passes on 69 violations
   in the spine centre took 1 h 46 min (run 042).
-- Top sign-off (run 038, the last top with a finished sign-off run): slack
-  (-169.0 ps setup at SS on the event counters, -16.5 ps hold at FF on the
-  primitive capture registers), clocks (port-register skew 98.4 ps with
-  179 registers over, clock slew 112 ps at TT on 12 pins) and electrical
-  (545 slew pins) missed; levels failed while its partitions were run 035,
-  and goals needs the bench in the same run.
+- Top sign-off (run 042): slack (hold -6.0 ps at FF on 41 endpoints),
+  clocks (clock slew 124.2 ps at TT on 22 regclk pins) and electrical (222
+  slew pins at SS: the unbuffered test_mode net and repeater chains to the
+  register read select, which placement left in the end zones' corners)
+  miss, and size stays open for its RTL (47,048 cells). The causes and the
+  flow changes made for them are in signoff/pending and the run record.
 - A repair round on a routed database costs a full detailed route with the
   installed router, which routes every net again in a new session (runs
   037 and 040), so the top is repaired after global routing instead.
