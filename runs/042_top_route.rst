@@ -139,5 +139,45 @@ The merged GDS holds the partition of run 041v. The layout picture
      - none
      - 155
 
-Not yet run on this database when this record was written: the sign-off
-command, flat timing, the top's views and the scan and four-state checks.
+Sign-off. The whole sign-off run (from a checkout of the routed commit,
+14388f1) meets setup at SS, TT and FF in both modes, and passes bench,
+coverage, mutants, equivalence, RTL comparison, gate-level simulation,
+crossings, LVS, IR, routing, power, grid and the port-register skew. Four
+groups stay open::
+
+    OPEN  size         1 of 2 items passed
+    OPEN  electrical   7 of 13 items passed
+    OPEN  slack        26 of 30 items passed
+    OPEN  clocks       14 of 16 items passed
+
+Size is the RTL of this run (47,048 cells), since changed. Slack misses
+hold only, -6.0 ps at FF on 41 endpoints and -1.8 ps at SS on one::
+
+    fail hold/func/FF: -0.006011 ns (at least 0), u_front.u_queue.push_data[137]$_DFF_P_/QN
+         to u_front.u_queue.g_entry[2].stored[137]$_DFF_P_/D; 41 of 23314 endpoints miss
+    fail hold/func/SS: -0.001817 ns (at least 0), upd0_data[6] to g_link[0].u_link.capture_data[6]$_DFF_P_/D
+
+The second global route had read +5.5 ps of hold, so routed hold at FF
+came out 11.5 ps below the estimate. The repair after global routing now
+keeps 18 ps of hold margin instead of 6.
+
+Clocks misses slew at TT on 22 regclk pins (124.2 ps at the register file's
+control_request register, limit 60 ps). Electrical misses signal slew on
+222 pins at SS. Two causes were read from the worst pins. test_mode is
+driven by its port over 500 um to the eight partitions (108 fF, 858 ps),
+because the SDC holds it at 0 and the repair left it unbuffered; the repair
+now lifts the case for its slew pass. The other worst pins are repeater
+inputs on nets from the register file's snapshot registers to the register
+read select (up to 792 ps), whose gates global placement had left in the
+north corners of the end zones (x 3.5 and 587 um), since gathering moved
+the snapshot registers into the spine but not the gates that they feed::
+
+    wire17875/A   0.320000    0.792000   -0.472000 (VIOLATED)
+    net21547: driver wire21548 BUFx12f at (155.8, 318.9) um, load wire17875 at (22.8, 359.4) um,
+              48.3 fF of wire
+
+Placement now pulls every gate that lies more than 100 um from the mean of
+its nets' centres back to it (71 gates on run 043's global placement).
+DRC, macros, levels and goals had not finished when this record was last
+written, and flat timing, the top's views and the scan and four-state
+checks on this database were not run yet.
