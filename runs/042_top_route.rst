@@ -178,6 +178,14 @@ the snapshot registers into the spine but not the gates that they feed::
 
 Placement now pulls every gate that lies more than 100 um from the mean of
 its nets' centres back to it (71 gates on run 043's global placement).
-DRC, macros, levels and goals had not finished when this record was last
-written, and flat timing, the top's views and the scan and four-state
-checks on this database were not run yet.
+
+DRC (516 sampled windows), macros, levels (the partition's PASS of run
+041v) and goals pass as well. The verdict line is::
+
+    SIGNOFF FAIL hzc_top (not signed off): 25 passed; failed: record; open: size, slack, clocks, electrical
+
+record failed because the run was made without --record, so
+runs/signoff.csv holds no row for this top; the run took 1 h 48 min on 13
+threads beside other runs. Flat timing, the top's views and the scan and
+four-state checks on this database were started after it and had not
+finished when this record was last written.

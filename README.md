@@ -19,10 +19,11 @@ sign-off run gives `SIGNOFF PASS hzc_part: 28 passed` (run 041v). The top
 (picture above) was routed to GDS with those partitions (run 042): no
 routing violation after 20 passes, and after 155 threshold swaps on the
 routed database +5.6 ps setup and +8.1 ps hold at SS on the final report's
-own extraction. Its sign-off run meets setup at every corner and passes
-bench, equivalence, gate-level simulation, LVS, IR and routing, and misses
-hold by up to 6.0 ps at FF, clock slew at TT on 22 pins and signal slew on
-222 pins (DRC and the last groups had not finished at this commit). After run 042 the top RTL was changed to
+own extraction. Its whole sign-off run meets setup at every corner,
+passes 25 groups (DRC on 516 sampled windows, LVS, IR, gate-level
+simulation and equivalence among them) and misses hold by up to 6.0 ps at
+FF, clock slew at TT on 22 pins and signal slew on 222 pins; its record
+check failed, since the run was not recorded. After run 042 the top RTL was changed to
 meet the size limit (39,969 logic cells against 45,000, was 47,048) and to
 split the result outputs' select, so run 042's layout is of the previous
 top RTL (commit 14388f1); the new top is run 043. The partition RTL is
@@ -117,9 +118,9 @@ before its final report.
 
 ## Open items
 
-- Top layout: run 042 (previous top RTL) is routed to GDS; its DRC, flat
-  timing, the top's views and the scan and four-state checks on it had not
-  finished at this commit. Run 043 (present top RTL, with the placement and
+- Top layout: run 042 (previous top RTL) is routed to GDS and its
+  sign-off run is complete; flat timing, the top's views and the scan and
+  four-state checks on it had not finished at this commit. Run 043 (present top RTL, with the placement and
   repair changes made for run 042's misses) is being built to global
   routing. Detailed routing of the top takes about 4 h 47
   min on 14 threads, of which two single-threaded passes on 69 violations
