@@ -186,6 +186,8 @@ DRC (516 sampled windows), macros, levels (the partition's PASS of run
 
 record failed because the run was made without --record, so
 runs/signoff.csv holds no row for this top; the run took 1 h 48 min on 13
-threads beside other runs. Flat timing, the top's views and the scan and
-four-state checks on this database were started after it and had not
-finished when this record was last written.
+threads beside other runs. After it, the scan shift check passed through
+all 17 chains (longest 2,951 flops) and the four-state reset run passed
+(667 core and 62 regclk edges, no failure), and the top's LEF and Liberty
+views were written, one corner per session. Flat timing had not finished
+when this record was last written.
