@@ -1494,6 +1494,39 @@ module hzc_top_tb;
     end
   endtask
 
+  // Every super-tile is raised once per round, on link (s + r) mod 4 in
+  // round r, to a value above all earlier ones, and the held maxima are
+  // probed once settled. Rounds r and r + 4 use one link for a super-tile
+  // and their values share no set bit, so each bit of each link's raise is 0
+  // in some held maximum under a settled probe.
+  task automatic raise_every_bit();
+    int levels [8] = '{16'h1111, 16'h2222, 16'h4444, 16'h5555, 16'h6EEE, 16'h8DDD, 16'h9BBB, 16'hAAAA};
+
+    // settled screen at depth 0
+    clear_screen();
+    order(FENCE, SETTLE_CYCLES);
+    reject_beyond_settled("after the clear");
+
+    for (int r = 0; r < 8; r++) begin
+      for (int s = 0; s < SUPER_TILES; s++) begin
+        int c = (s + 5 * r) % 16;
+        send((s + r) % 4, make_update(OP_FINE, coarse_x(s, c), coarse_y(s, c), (7 * s + r) % 16, levels[r], 0));
+      end
+      order(FENCE);
+
+      // raise seen at once
+      for (int s = 0; s < SUPER_TILES; s++) begin
+        if (settled_maximum(s) != levels[r]) begin
+          fail($sformatf("raise %04h: super-tile %0d has true maximum %0d", levels[r], s, settled_maximum(s)));
+        end
+        offer(tile_prim(s, levels[r]), 1'b0, 1'b1);
+      end
+      order(FENCE, SETTLE_CYCLES);
+
+      reject_beyond_settled($sformatf("after the raises to %04h", levels[r]));
+    end
+  endtask
+
   task automatic test_visibility();
     order(CASE, .where("clear_all"));
     hold_core_reset(2 * CORE_RESET_MIN);
@@ -2009,7 +2042,10 @@ module hzc_top_tb;
           raise_without_refresh();
         end
         "review_r1":      order(CASE, .where("review_r1"));
-        "raise_links":    order(CASE, .where("raise_links"));
+        "raise_links": begin
+          order(CASE, .where("raise_links"));
+          raise_every_bit();
+        end
         "registers":      test_registers();
         "reset_core":     test_reset_core();
         "reset_reg":      test_reset_reg();

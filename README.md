@@ -146,11 +146,11 @@ before its final report.
   test serve stuck at 1 (unused extra reads), and a bank's SRAM enable reset
   value. The top case top_lower_fields covers each field and word source
   with two of the compare's eight bit groups, not all eight.
-- A top mutant survives since the maxima were rebuilt (bit 13 of a link
-  write into super-tile entry 48 stuck at 1). It makes that maximum too
-  high, which the interface allows until the maxima settle, and the bench's
-  settled check raises the maxima only with values that have that bit set.
-  The bench needs raises that clear each bit of each entry.
+- The top bench's raise_links run now raises every super-tile on each link
+  with values that clear each bit in turn and probes the settled maxima,
+  since a mutant of the rebuilt maxima (bit 13 of a link write into entry
+  48 stuck at 1) had survived; the mutant group then caught it (30 of 30).
+  The run took 6 s longer.
 - Measured partition throughput with updates (710 tests per 1000 cycles with
   355 updates) is higher than the specification's coarse-store bound allows;
   the difference is not explained yet.
