@@ -1397,16 +1397,36 @@ aims at.
 17 RTL freeze
 =============
 
-The partition RTL is frozen at commit 5ec5f41, with the partition outline
-of section 10.1 (die 128.304 x 191.160 um, core 126.144 x 189.000 um). Its
-routed layout passes every sign-off group with it (run 041v). The top RTL
-is not frozen yet. Its last global route missed setup on the result outputs
-through the output stage's head register, and its cell count was above the
-sign-off limit. The RTL now gives each group of result bits its own copies
-of the select registers (section 12.1) and builds the maxima with one
-compare per link (section 5.2), which brings the count to 39,969 logic
-cells. Neither change has been placed yet. The top outline of
-section 10.2 (die 596.754 x 424.710 um) stays as it is. From the freeze
-on, a change to frozen RTL needs a reason from a report, a review or a
-failing test, and ECO 1 is applied to the frozen partition as a script on
-its routed database.
+Both levels' RTL is frozen. The outlines that the freeze fixes are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Level
+     - Commit
+     - Die
+     - Core
+   * - hzc_part
+     - 5ec5f41
+     - 128.304 x 191.160 um (section 10.1)
+     - 126.144 x 189.000 um
+   * - hzc_top
+     - 47f49ea
+     - 596.754 x 424.710 um (section 10.2)
+     - 594.594 x 422.550 um
+
+The partition's routed layout passes every sign-off group with its frozen
+RTL (run 041v). The top's last RTL change gave each group of result bits
+its own copies of the select registers (section 12.1), built the maxima
+with one compare per link (section 5.2) and kept the per-partition reset
+copies, which brought the top to 39,969 logic cells. The previous top RTL
+was routed and run through sign-off (run 042), and its remaining misses
+(hold at FF, clock slew on the register clock, signal slew on test_mode
+and the register read select) have their causes in the flow, not in the
+RTL. The frozen top is placed with setup within 12.6 ps at SS (run 043).
+
+From the freeze on, a change to frozen RTL needs a reason from a report, a
+review or a failing test. ECO 1 is applied to the frozen partition and
+ECO 2 to the frozen top, each as a script on the routed database.
