@@ -51,6 +51,22 @@ if {!$routed} {
   close $file
 }
 
+# Input slew limit
+# The model's setup and hold at each input are single values taken at an
+# ideal input edge, and the buffer behind a pin is 37 ps slower at SS with
+# 160 ps of input slew (BUFx2). Without a limit in the view, the top's
+# repair left partition pins at up to 1.46 ns of slew (run 042, flat
+# timing). Data inputs get max_transition 160 ps, so the top repairs to it
+# and its sign-off checks it.
+set file [open $lib_path]
+set text [read $file]
+close $file
+regsub -all {(\n( *)direction : input;\n)(?! *clock : true;)} $text \
+  "\\1\\2max_transition : 160;\n" text
+set file [open $lib_path w]
+puts -nonewline $file $text
+close $file
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$name.lef
 }
