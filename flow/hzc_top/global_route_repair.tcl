@@ -85,6 +85,58 @@ dict for {name slews} $clock_drivers {
   }
 }
 
+# Clock leaf split
+# The register clock's 207 flops lie along 200 um of the spine, and the tree
+# builder left leaf nets that span it behind one BUFx16f (run 042: 124 ps of
+# clock slew at TT, where sizing had nothing larger to give). Sinks still
+# over the limit are grouped in 30 um squares, and each group more than
+# 20 um from its driver gets a buffer of its own at its centre.
+set split_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= $::env(GRT_CLOCK_SLEW_SLOW_PS)} continue
+  dict set split_nets [get_full_name [get_nets -of_objects $pin]] 1
+}
+set block      [ord::get_db_block]
+set group_dbu  [ord::microns_to_dbu 30.0]
+set near_dbu   [ord::microns_to_dbu 20.0]
+set split_count 0
+foreach net_name [dict keys $split_nets] {
+  set net [$block findNet $net_name]
+  set driver_x ""
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isOutputSignal]} {
+      set driver_x $x
+      set driver_y $y
+      continue
+    }
+    set key [expr {$x / $group_dbu}],[expr {$y / $group_dbu}]
+    dict lappend groups $key [list [$iterm getInst] [$iterm getMTerm] $x $y]
+  }
+  if {$driver_x eq ""} continue
+  dict for {key sinks} $groups {
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach sink $sinks {
+      lassign $sink inst mterm x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [get_pins [$inst getName]/[$mterm getName]]
+    }
+    set center_x [expr {$sum_x / [llength $sinks]}]
+    set center_y [expr {$sum_y / [llength $sinks]}]
+    if {abs($center_x - $driver_x) + abs($center_y - $driver_y) <= $near_dbu} continue
+    incr split_count
+    insert_buffer -net [get_nets $net_name] -load_pins $pins -buffer_cell BUFx8_ASAP7_75t_L \
+      -location [list [ord::dbu_to_microns $center_x] [ord::dbu_to_microns $center_y]] \
+      -buffer_name clock_split_$split_count -net_name clock_split_net_$split_count
+  }
+}
+puts "global_route_repair: $split_count clock leaf buffers on [dict size $split_nets] nets"
+
 # Estimating again clears the record of changed nets before the repair
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
