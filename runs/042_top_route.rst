@@ -189,5 +189,43 @@ runs/signoff.csv holds no row for this top; the run took 1 h 48 min on 13
 threads beside other runs. After it, the scan shift check passed through
 all 17 chains (longest 2,951 flops) and the four-state reset run passed
 (667 core and 62 regclk edges, no failure), and the top's LEF and Liberty
-views were written, one corner per session. Flat timing had not finished
-when this record was last written.
+views were written, one corner per session.
+
+Flat timing across the routed top and the partitions of run 041v
+(make flat-timing, both netlists, each partition's SPEF by -path) misses
+where the top's own sign-off passes::
+
+    mode     corner check      wns (ps)     tns (ps)  endpoints   top wns (ps)  part wns (ps)
+    func     slow   setup        -224.3       -550.1         19           -3.2         -224.3  FAIL
+    func     fast   hold          -11.1       -296.4         67          -11.1           -0.8  FAIL
+    shift    fast   hold           -2.6        -12.0          8           -2.6           -0.8  FAIL
+
+The worst setup path runs from the spine register req_data[21] to the
+request register of u_part3. A BUFx5 drives three partition pins over
+378 um of routed wire, mostly M2 to M4 with 206 vias through the spine
+(79.7 fF, 12.0 kohm to the u_part3 pin), so the pin sees 1,464 ps of slew
+and the partition's first buffer takes 225 ps. The top alone, with the
+partition's Liberty view, reads the same slew and wire delay and +8.4 ps
+of slack at the pin: the view's setup value at each input is one number
+taken at an ideal edge, and it had no max_transition, so neither the
+top's repair nor its sign-off could see the slew. In flat timing 201
+partition input buffers are over 320 ps. The flat stitching itself was
+checked: the net's wire capacitance there is the top's 79.7 fF plus the
+partitions' port nets, and the top's SPEF is the sign-off extraction byte
+for byte. The views now carry max_transition 160 ps on every data input.
+On run 042's clock tree database a repair to it took the pins over 160 ps
+from 274 to 8 with 282 buffers (placement estimates).
+
+The FF hold misses are the top's own (primitive queue entries, as in
+sign-off) and its refresh reply registers, which are fed straight from
+partition output buffers. The view gives those outputs a minimum
+clock-to-output 7 ps later than flat timing reads, so flat timing is the
+exact figure there.
+
+The regclk clock slew comes from its leaf nets: the tree builder left
+nets that span up to 200 um of the spine behind one BUFx16f (control_request
+and control_word at 124.2 ps, TT), where driver sizing had nothing larger
+to give. The repair after global routing now puts a buffer at each group
+of sinks (30 um squares) more than 20 um from the driver; on run 042's
+global route that took the register clock pins over 70 ps at SS from 20
+(worst 198 ps) to none, with 11 buffers.

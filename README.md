@@ -123,9 +123,10 @@ before its final report.
 - Top layout: run 042 (previous top RTL) is routed to GDS and its
   sign-off run is complete. The scan shift (17 chains) and four-state
   checks pass on it and its LEF and Liberty views (one corner per session)
-  were written; flat timing on it had not finished at this commit. Run 043 (present top RTL, with the placement and
-  repair changes made for run 042's misses) is being built to global
-  routing. Detailed routing of the top takes about 4 h 47
+  were written. Run 043 (frozen top RTL, with the placement and repair
+  changes made for run 042's misses, partition views with an input slew
+  limit, and clock leaf buffers for the register clock) is being built to
+  global routing. Detailed routing of the top takes about 4 h 47
   min on 14 threads, of which two single-threaded passes on 69 violations
   in the spine centre took 1 h 46 min (run 042).
 - Top sign-off (run 042): slack (hold -6.0 ps at FF on 41 endpoints),
@@ -137,9 +138,12 @@ before its final report.
 - A repair round on a routed database costs a full detailed route with the
   installed router, which routes every net again in a new session (runs
   037 and 040), so the top is repaired after global routing instead.
-- Flat timing across the routed levels was last finished on runs 036 and
-  035 (setup -113.1 ps at SS, hold -22.0 ps at FF). The scan shift and
-  four-state checks pass on run 042's top and on run 041's partition.
+- Flat timing across run 042's top and run 041v's partitions misses setup
+  by 224.3 ps at SS on partition request inputs, whose pins the top left
+  at up to 1,464 ps of slew because the partition views had no input slew
+  limit (they now carry 160 ps), and hold by 11.1 ps at FF in the top. The
+  scan shift and four-state checks pass on run 042's top and on run 041's
+  partition.
 - The power-up holdoff of the control crossing assumes that rst_reg_n falls
   no more than about 9 ns after rst_core_n at power-up.
 - Surviving mutants judged equivalent under the specification: a line
