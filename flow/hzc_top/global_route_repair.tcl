@@ -150,9 +150,10 @@ unset_case_analysis [get_ports test_mode]
 set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
 repair_design_helper
 set_case_analysis 0 [get_ports test_mode]
-repair_timing_helper -setup
+source $::env(TOP_FLOW)/repair_fast.tcl
+repair_timing_fast -setup
 set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
-repair_timing_helper -hold
+repair_timing_fast -hold
 detailed_placement
 check_placement -verbose
 

@@ -22,7 +22,8 @@ estimate_parasitics -placement
 # The feeds moved cells and loaded tree nets, so slew and load come first
 repair_design_helper
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
-repair_timing_helper
+source $::env(TOP_FLOW)/repair_fast.tcl
+repair_timing_fast
 detailed_placement
 check_placement -verbose
 
