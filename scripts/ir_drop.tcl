@@ -65,8 +65,11 @@ foreach inst [get_cells *] {
     error "no power given for macro [get_full_name $inst] ($name)"
   }
   set power [dict get $macro_mw $name]
-  set_pdnsim_inst_power -inst [get_full_name $inst] -power [expr {$power / 1000.0}]
   set library_mw [expr {1000.0 * [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]}]
+
+  # PSM adds a user power to the library power of the instance instead of
+  # replacing it, so the difference is given to reach the fixed figure.
+  set_pdnsim_inst_power -inst [get_full_name $inst] -power [expr {($power - $library_mw) / 1000.0}]
   set cell_mw [expr {$cell_mw - $library_mw}]
   set macro_library [expr {$macro_library + $library_mw}]
   set macro_total [expr {$macro_total + $power}]
