@@ -114,6 +114,11 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_i
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export MIN_CLK_ROUTING_LAYER  = M5
 export HOLD_SLACK_MARGIN      = 6
+# The tree splits at its first level, so about 400 ps of each clock path at
+# SS lies below the common point, and 5% either side leaves up to 40 ps out
+# of the setup repair (run 043: +5 ps there read -32 ps at sign-off's
+# derates).
+export SETUP_CLOCK_SPREAD_PS  = 40
 export SETUP_SLACK_MARGIN     = 5
 # Cloned clock gates split a gated branch after the tree and left their
 # enable nets unbuffered, 4.4 ns of slew at sign-off (run 036).

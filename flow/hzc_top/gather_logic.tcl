@@ -127,6 +127,60 @@ proc gather_group {label pattern} {
   set anchor_y [expr {int(min(max($anchor_y, $low_y), $high_y))}]
   set anchor_x [expr {int(min(max($anchor_x, [$north xMin] + $width / 2), [$east xMax] - $width / 2))}]
 
+  # Strip moved to free rows
+  # Global placement has already filled the spine at the anchor, so a strip
+  # laid there at 20% ended at 59 to 67% (runs 042 and 043). Its M5 strap
+  # columns reached 75% after the tree and hold repair, and detailed routing
+  # spent two single-threaded passes of 64 and 42 minutes there (run 042).
+  # The strip therefore moves along the spine, up to 60 um from its anchor,
+  # clear of the strips gathered before, to the nearest place where the
+  # other cells fill at most 30% of it, or else to the emptiest such place.
+  set strip_y0 [expr {$anchor_y - $height / 2}]
+  set strip_y1 [expr {$anchor_y + $height / 2}]
+  set others {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $members [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] <= $strip_y0 || [$box yMin] >= $strip_y1} continue
+    set overlap_y [expr {min([$box yMax], $strip_y1) - max([$box yMin], $strip_y0)}]
+    lappend others [list [$box xMin] [$box xMax] $overlap_y]
+  }
+  set best_x    $anchor_x
+  set best_fill 2.0
+  foreach shift {0 10 -10 20 -20 30 -30 40 -40 50 -50 60 -60} {
+    set x [expr {$anchor_x + [ord::microns_to_dbu $shift]}]
+    set x0 [expr {$x - $width / 2}]
+    set x1 [expr {$x + $width / 2}]
+    if {$x0 < [$north xMin] || $x1 > [$east xMax]} continue
+    set clear 1
+    foreach taken $::gather_taken {
+      lassign $taken taken_x0 taken_x1
+      if {$x1 + [ord::microns_to_dbu 2.0] > $taken_x0 && $x0 - [ord::microns_to_dbu 2.0] < $taken_x1} {
+        set clear 0
+      }
+    }
+    if {!$clear} continue
+    set used 0.0
+    foreach other $others {
+      lassign $other other_x0 other_x1 overlap_y
+      set overlap_x [expr {min($other_x1, $x1) - max($other_x0, $x0)}]
+      if {$overlap_x > 0} {
+        set used [expr {$used + double($overlap_x) * $overlap_y}]
+      }
+    }
+    set fill [expr {$used / ($width * $height)}]
+    if {$fill < $best_fill} {
+      set best_fill $fill
+      set best_x    $x
+    }
+    if {$fill <= 0.30} break
+  }
+  if {$best_fill < 2.0} {
+    utl::info FLW 984 [format "The %s strip moves %.1f um along the spine, where other cells fill %.0f%% of it." \
+      $label [ord::dbu_to_microns [expr {int($best_x - $anchor_x)}]] [expr {100.0 * $best_fill}]]
+    set anchor_x [expr {int($best_x)}]
+  }
+
   # Beside a strip gathered before, on the side nearer the anchor
   global gather_taken
   set gap [ord::microns_to_dbu 2.0]

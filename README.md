@@ -65,7 +65,7 @@ typical-only views and are estimates.
 | Top outline | about 1.4:1, channels at most 12 um | 596.754 x 424.710 um die (1.41), 10.4 um channels | specification, section 10.2 |
 | SLVT share | at most 32% of cells | 9.1% (partition, placed), 9.3% (top, placed, run 024) | own check |
 | ECO 1 reserve | at least 150 ps at SS | +204.3 ps on the worst field's write select with the ECO gate; bank read and loop at least +365.7 ps through the compare (run 039: -107.1 ps) | make eco1-reserve, run 041 |
-| Static IR drop, partition plus top | at most 3% | 3.14% VDD, 3.67% VSS (top 2.52% and 3.03%, partition 0.62% and 0.63%) at the check's default activity, which gives the top's cells 97.3 mW against 9.8 mW under the sign-off run's workload; the top's own level passes the sign-off IR group (run 042: 2.34% and 2.14% placed, run 023) | own check, runs 042 and 041v |
+| Static IR drop, partition plus top | at most 3% | 3.14% VDD, 3.67% VSS (top 2.52% and 3.03%, partition 0.62% and 0.63%) at the check's default activity, which gives the top's cells 97.3 mW against 9.8 mW under the sign-off run's workload; the top's own level passes the sign-off IR group (run 042); run 023 read 2.34% and 2.14% placed on the first outline | own check, runs 042 and 041v |
 | Port budgets 610, 420, 375 ps and 5 ns | met at sign-off | partition port budgets pass (run 041v); top primitive inputs miss hold at FF by up to 16.5 ps (run 038) | sign-off runs, runs 041v and 038 |
 
 ## Tools
