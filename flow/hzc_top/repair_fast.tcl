@@ -8,8 +8,11 @@
 # then took about 40 s. Setup is repaired with the removal off and the clock
 # paths underated, which times the common clock path as the removal would
 # but leaves out the 5% below the common point, so the setup margin grows by
-# SETUP_CLOCK_SPREAD_PS. Hold is repaired with both in force, since the same
-# timing without them put 6,552 endpoints against 892 under the hold margin.
+# SETUP_CLOCK_SPREAD_PS. Hold is repaired with both in force. Without them
+# hold read up to 15 ps worse on shared branches (early and late slews
+# differ from the clock port on) and up to 57 ps better on split ones, so
+# 6,552 endpoints fell under the 6 ps margin against 892, and a repair to
+# that timing would have left 523 of the 605 true misses.
 proc repair_timing_fast {args} {
   if {"-hold" ni $args} {
     sta::set_crpr_enabled 0
