@@ -42,3 +42,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 041,hzc_part,gds,5.6,0,-0.7,0,0,4808,"from synthesis with a copy of the new value per field, the compares repaired to a 600 ps budget and the port hold step aiming at 8 ps: no overflow, routed in five passes (1 h 35 min); sign-off: 27 groups pass, setup +5.6 ps, hold -0.7 ps at FF on rst_n to pmx_reply_valid; ECO 1 reserve +204.3 ps (run 039: -107.1)"
 041v,hzc_part,gds,5.6,0,2.3,0,0,4808,"run 041's routed database with 67 threshold swaps chosen in their own session and applied by the final report: every sign-off group passes but the pending row that slack no longer needed (swaps in the final report's session lost 5 M2 wires from the GDS, and with 15 ps of setup kept left -3.5 ps at SS)"
 042,hzc_top,gds,5.6,0,8.1,0,0,,"partitions of run 041; tree with fed partition pins, gated branches and port leaves (1,906 hold buffers); global route, repair on its estimates, second global route with no overflow (-10.2 ps setup on estimates); detailed route from that database on 14 threads, 20 passes, 4 h 47 min, no violation; 155 threshold swaps chosen on the routed extraction (-61.7 ps setup, -6.0 ps hold) and applied by the final report: +5.6 ps setup, +8.1 ps hold at SS on its own extraction; top RTL of commit 14388f1"
+043,hzc_top,clock tree,-151.6,-30675.7,-97.4,,,,"frozen top RTL (47f49ea) with the partitions of run 041v; placed -12.6 ps on 2 endpoints after pulling 71 outlying gates; tree as in run 042 (135 feeds), then its repair made 30 moves in 20 min twice and was stopped: reconvergence removal kept 45,322 clock records and 17.9 M path tags (full timing 166 s against 36.5 s for run 042); figures are the tree before repair at SS (setup) and FF (hold); continued as run 044"
