@@ -123,12 +123,22 @@ before its final report.
 - Top layout: run 042 (previous top RTL) is routed to GDS and its
   sign-off run is complete. The scan shift (17 chains) and four-state
   checks pass on it and its LEF and Liberty views (one corner per session)
-  were written. Run 043 (frozen top RTL, with the placement and repair
-  changes made for run 042's misses, partition views with an input slew
-  limit, and clock leaf buffers for the register clock) is being built to
-  global routing. Detailed routing of the top takes about 4 h 47
-  min on 14 threads, of which two single-threaded passes on 69 violations
-  in the spine centre took 1 h 46 min (run 042).
+  were written. The frozen top RTL was placed in run 043, whose tree
+  repair stalled on the timer's reconvergence path tags (run 043 record),
+  and is being taken to global routing in run 044 with the changes made
+  for run 042's misses: partition views with an input slew limit, the
+  buffered test_mode net, clock leaf buffers for the register clock,
+  outlying gates pulled back, 18 ps of hold margin after global routing,
+  and the gathered strips moved to emptier rows. Run 044 has not been
+  routed in detail. Detailed routing of the top took 4 h 47 min on 14
+  threads in run 042, of which two single-threaded passes on the strip's
+  strap columns took 1 h 46 min; whether the strip move shortens them is
+  not known yet.
+- The top's timing repair after the tree and after global routing runs
+  setup without reconvergence removal and with 40 ps more margin, which
+  over-repairs paths whose launch and capture share their clock branch,
+  and hold with the removal, which is slow on the frozen maxima (about 28
+  buffers a minute on run 043).
 - Top sign-off (run 042): slack (hold -6.0 ps at FF on 41 endpoints),
   clocks (clock slew 124.2 ps at TT on 22 regclk pins) and electrical (222
   slew pins at SS: the unbuffered test_mode net and repeater chains to the
@@ -144,6 +154,12 @@ before its final report.
   limit (they now carry 160 ps), and hold by 11.1 ps at FF in the top. The
   scan shift and four-state checks pass on run 042's top and on run 041's
   partition.
+- The own IR sum misses 3% at the timer's default activity (run 042 and
+  041v: 3.14% VDD, 3.67% VSS), because that activity gives the top's cells
+  ten times the power of the sign-off run's workload. The project has no
+  workload activity file of its own for this check yet. M5 straps at 2.7
+  um would pass it at the default activity (2.37% and 2.39% on a rebuilt
+  copy of run 042's grid) but double the via stacks in the spine.
 - The power-up holdoff of the control crossing assumes that rst_reg_n falls
   no more than about 9 ns after rst_core_n at power-up.
 - Surviving mutants judged equivalent under the specification: a line
