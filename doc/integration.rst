@@ -129,8 +129,8 @@ at 0.
 
 The views below are delivered for each level (hzc_part and hzc_top) and each
 revision (base, ECO 1 and ECO 2). Figures that rest on the typical-only SRAM
-views are estimates. The Makefile target that builds them from a clean
-checkout is not yet written.
+views are estimates. ``make views`` builds them from a clean checkout into
+build/views.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +143,10 @@ checkout is not yet written.
    * - LEF
      - the abstract with pins and obstructions
    * - Liberty
-     - timing models at SS and FF, each written in a session of its own
+     - timing models at SS, TT and FF, each written in a session of its own
+       from the SDC without its driving cell. Each data input carries
+       max_transition 160 ps, because its setup and hold values are single
+       figures taken at an ideal input edge.
    * - netlist
      - the gate-level Verilog with the stitched scan chains
    * - SPEF
