@@ -1,0 +1,42 @@
+.. ============================================================================
+.. 044_top_strips.rst : frozen top with moved strips, to its tree
+.. ============================================================================
+
+044 Frozen top with moved strips
+================================
+
+Run 044 takes run 043's netlist, floorplan and scan chains (frozen top RTL,
+commit 47f49ea) from global placement again, with the gathered strips
+moved to emptier rows and the top's repairs split as the run 043 record
+describes. Partition views are those of run 041v's database with the 160
+ps input slew limit. It runs on 8 threads.
+
+Gathering moved both strips::
+
+    [INFO FLW-0984] The event count strip moves 60.0 um along the spine, where other cells fill 26% of it.
+    [INFO FLW-0984] The register file strip moves -30.0 um along the spine, where other cells fill 49% of it.
+
+The event count strip now lies at x 369.4 um (run 043: 311.6 um, with 47%
+under it). The register file strip found no place under 30% within 60 um
+and took the emptiest, so it stands at 69% with its own cells. Placement
+pulled 73 outlying gates back in three passes and met setup within 26.0 ps
+at SS on one endpoint, the path from the core reset synchronizer through
+nine repeaters to the reset gating of upd3_credit (run 043: -12.6 ps on
+two).
+
+Tree step. The feeds converged in seven rounds (118 feeds, flop mean
+614.2 ps at SS, no gated branch more than 30 ps off the mean). The setup
+repair without reconvergence removal took 271 s and left +29.5 ps on that
+timing against its 45 ps margin, with 1,647 cells resized (1,375 of them a
+threshold swap). The hold repair with the removal found 1,173 endpoints
+under its 6 ps margin (-112.8 ps, -18,314.9 ps in all) and is slow on this
+netlist::
+
+        0 |       0 |       0 |            0 |    +0.0% | -112.816 | -18314.861 | g_link[2].u_link.occupied$_SDFF_PN0_/SI
+      460 |       0 |     823 |            0 |    +0.0% |  -82.315 |  -5402.637 | u_walker.req_credits[31]$_SDFF_PN0_/SI
+
+The worst hold endpoints are scan inputs whose chain neighbour sits on
+another leaf. At u_walker.req_credits[31] the capture leaf is one of the
+port-register leaves that the tree step feeds late (two feed buffers,
+182 ps after the launch leaf at SS), while the shift path has 879 ps of
+setup slack, so the hold buffers fit but the repair adds them slowly.
