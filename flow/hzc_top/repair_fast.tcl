@@ -33,7 +33,16 @@ proc repair_timing_fast {args} {
     sta::set_crpr_enabled 1
   }
 
+  # Hold delay cells
+  # The platform's dont-use list bars the HB delay cells along with every
+  # other xp cell. Without them the tree step's hold repair on run 044
+  # stalled at -82.3 ps (-5,353 ps in all) after 550 passes. With them it
+  # took the same tree from -15,871 to -8,157 ps in 100 passes.
   if {"-setup" ni $args} {
+    set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* \
+                                    */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+    unset_dont_use $delay_cells
     repair_timing_helper -hold
+    set_dont_use $delay_cells
   }
 }
