@@ -40,3 +40,15 @@ another leaf. At u_walker.req_credits[31] the capture leaf is one of the
 port-register leaves that the tree step feeds late (two feed buffers,
 182 ps after the launch leaf at SS), while the shift path has 879 ps of
 setup slack, so the hold buffers fit but the repair adds them slowly.
+After 550 passes (about 70 minutes) it stood at -82.3 ps and -5,353.4 ps
+in all with no progress over the last 100 passes, and it was stopped::
+
+      550 |       0 |      90 |            0 |    +0.0% |  -82.315 |  -5353.361 | u_walker.req_credits[31]$_SDFF_PN0_/SI
+
+The platform's dont-use list bars the HB delay cells along with every
+other xp cell, so each hold buffer gave the repair one BUFx2 of delay. A
+trial on the same tree with the four HB cells freed for the hold repair
+alone went from -15,871.0 to -8,157.4 ps in 100 passes (-65.6 ps worst),
+where the stopped repair had reached -12,148.9 ps in 130. The hold repair
+now frees them, and the tree step was resumed from its database saved
+before repair.
