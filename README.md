@@ -137,8 +137,10 @@ before its final report.
 - The top's timing repair after the tree and after global routing runs
   setup without reconvergence removal and with 40 ps more margin, which
   over-repairs paths whose launch and capture share their clock branch,
-  and hold with the removal, which is slow on the frozen maxima (about 28
-  buffers a minute on run 043).
+  and hold with the removal and the HB delay cells, which is slow on the
+  frozen maxima. Without the HB cells run 044's hold repair after the tree
+  stalled at -82.3 ps on scan inputs next to the late-fed port-register
+  leaves.
 - Top sign-off (run 042): slack (hold -6.0 ps at FF on 41 endpoints),
   clocks (clock slew 124.2 ps at TT on 22 regclk pins) and electrical (222
   slew pins at SS: the unbuffered test_mode net and repeater chains to the
