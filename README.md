@@ -26,7 +26,9 @@ FF, clock slew at TT on 22 pins and signal slew on 222 pins; its record
 check failed, since the run was not recorded. After run 042 the top RTL was changed to
 meet the size limit (39,969 logic cells against 45,000, was 47,048) and to
 split the result outputs' select, so run 042's layout is of the previous
-top RTL (commit 14388f1); the new top is run 043.
+top RTL (commit 14388f1). The frozen top RTL is being taken through its
+clock tree and global routing in run 044 and has not been routed in
+detail or signed off.
 
 The RTL of both levels is frozen (specification, section 17): the
 partition at commit 5ec5f41 with its 128.304 x 191.160 um outline, the top
