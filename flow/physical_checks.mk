@@ -190,34 +190,101 @@ clock-report: $(PHYS_CLOCK_REPORTS)
 # ----------------------------------------------------------------------------
 # IR drop sum
 # ----------------------------------------------------------------------------
-# Both levels at the typical corner in functional mode. Without a workload
-# activity file the timer's default activity is used, and the result says so.
+# Both levels at the typical corner in functional mode, with the cell
+# activity of the top testbench's workload run.
 PHYS_IR_DIR       := $(PHYS_STAGE_DIR)/ir
 PHYS_IR_LIMIT_PCT ?= 3
-PHYS_IR_VCD       ?=
-PHYS_IR_VCD_SCOPE_hzc_part ?=
-PHYS_IR_VCD_SCOPE_hzc_top  ?=
 
 # PSM source files (bump sites); empty feeds each level at its supply pins
 PHYS_IR_VSRC_hzc_part ?=
 PHYS_IR_VSRC_hzc_top  ?= $(PHYS_PROJECT)/flow/hzc_top/bumps
 
+# Workload activity
+# The bench runs at RTL with the SRAM models and must pass its workload run.
+# A second run of the same binary writes a SAIF over a window that opens at
+# the first primitive taken, after the store fill and the refresh settling.
+# Its 8192 cycles hold the primitive stream, the large primitives, the tests
+# among updates and the first half of the update drain.
+VERILATOR                 ?= verilator
+PHYS_IR_SIM_DIR           := $(abspath $(PHYS_WORK))/activity
+PHYS_IR_WORKLOAD          ?= +test=workload
+PHYS_IR_CORE_PERIOD_NS    ?= 0.937
+PHYS_IR_WINDOW_CYCLES     ?= 8192
+PHYS_IR_RTL_SAIF          := $(PHYS_IR_SIM_DIR)/workload_rtl.saif
+PHYS_IR_SAIF              ?= $(PHYS_IR_DIR)/workload.saif
+PHYS_IR_MIN_ANNOTATED_PCT ?= 90
+
+# The partition level takes the partition that toggles most in the window.
+PHYS_IR_SAIF_SCOPE_hzc_top  ?= hzc_top_tb/dut
+PHYS_IR_SAIF_SCOPE_hzc_part ?= hzc_top_tb/dut/u_part4
+
+PHYS_IR_RTL    := $(addprefix $(PHYS_PROJECT)/,$(shell $(PYTHON) -c "import json; \
+                    print(' '.join(json.load(open('$(PHYS_PROJECT)/designs/hzc_top.json'))['files']))"))
+PHYS_IR_MODELS := $(wildcard $(PHYS_PROJECT)/tb/models/*.sv)
+PHYS_IR_BENCH  := $(PHYS_PROJECT)/tb/hzc_top_tb_pkg.sv $(PHYS_PROJECT)/tb/hzc_top_tb.sv
+
+# With tracing on, Verilator's gate optimization stops on an internal error
+# at the bench's clock process, so that pass is switched off.
+$(PHYS_IR_SIM_DIR)/obj/Vbench: $(PHYS_IR_RTL) $(PHYS_IR_MODELS) $(PHYS_IR_BENCH) $(PHYS_SCRIPTS)/ir_activity.sv
+	rm -rf $(PHYS_IR_SIM_DIR)/obj
+	mkdir -p $(PHYS_IR_SIM_DIR)
+	$(VERILATOR) --cc --exe --main --timing --trace-saif -fno-gate --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style -j $(PHYS_THREADS) --Mdir $(PHYS_IR_SIM_DIR)/obj \
+	  --top-module hzc_top_tb --prefix Vbench -o Vbench \
+	  $(PHYS_IR_MODELS) $(PHYS_IR_RTL) $(PHYS_IR_BENCH) $(PHYS_SCRIPTS)/ir_activity.sv \
+	  > $(PHYS_IR_SIM_DIR)/verilate.log 2>&1 || { tail -20 $(PHYS_IR_SIM_DIR)/verilate.log; exit 1; }
+	$(MAKE) -C $(PHYS_IR_SIM_DIR)/obj -f Vbench.mk -j $(PHYS_THREADS) \
+	  OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1 > $(PHYS_IR_SIM_DIR)/compile.log 2>&1 \
+	  || { tail -20 $(PHYS_IR_SIM_DIR)/compile.log; exit 1; }
+
+$(PHYS_IR_RTL_SAIF): $(PHYS_IR_SIM_DIR)/obj/Vbench $(wildcard $(PHYS_PROJECT)/tests/cases/top_*.stim)
+	rm -f $@
+	cd $(PHYS_PROJECT) && $< $(PHYS_IR_WORKLOAD) +period_ns=$(PHYS_IR_CORE_PERIOD_NS) \
+	  > $(PHYS_IR_SIM_DIR)/bench.log 2>&1 || true
+	grep -q '^BENCH PASS' $(PHYS_IR_SIM_DIR)/bench.log \
+	  || { tail -20 $(PHYS_IR_SIM_DIR)/bench.log; echo "workload run failed"; exit 1; }
+	cd $(PHYS_PROJECT) && $< $(PHYS_IR_WORKLOAD) +period_ns=$(PHYS_IR_CORE_PERIOD_NS) \
+	  +ir_saif=$@ +ir_cycles=$(PHYS_IR_WINDOW_CYCLES) > $(PHYS_IR_SIM_DIR)/window.log 2>&1 \
+	  || { tail -20 $(PHYS_IR_SIM_DIR)/window.log; exit 1; }
+	grep '^IR WINDOW' $(PHYS_IR_SIM_DIR)/window.log
+	test -s $@
+
+$(PHYS_IR_DIR)/workload.saif: $(PHYS_IR_RTL_SAIF) $(PHYS_NETLISTS) $(PHYS_SCRIPTS)/ir_activity.py
+	mkdir -p $(PHYS_IR_DIR)
+	$(PYTHON) $(PHYS_SCRIPTS)/ir_activity.py --rtl-saif $(PHYS_IR_RTL_SAIF) \
+	  --log $(PHYS_IR_SIM_DIR)/window.log --scope $(PHYS_IR_SAIF_SCOPE_hzc_top) \
+	  --top-netlist $(PHYS_STAGE_DIR)/hzc_top.v --part-netlist $(PHYS_STAGE_DIR)/hzc_part.v \
+	  $(foreach model,$(PHYS_IR_MODELS),--macro-model $(basename $(notdir $(model)))=$(model)) \
+	  --output $@ > $(PHYS_IR_DIR)/workload.rpt || { cat $(PHYS_IR_DIR)/workload.rpt; rm -f $@; exit 1; }
+	cat $(PHYS_IR_DIR)/workload.rpt
+
+.PHONY: ir-activity
+ir-activity: $(PHYS_IR_DIR)/workload.saif
+
+# $(1) level, $(2) database, $(3) partition result or empty, $(4) activity
+# file, $(5) result
+phys_ir_openroad = IR_LEVEL=$(1) IR_RESULT=$(basename $(5)).part IR_ODB=$(2) \
+  IR_SPEF=$(PHYS_STAGE_DIR)/$(1).spef IR_LIBS="$(call PHYS_LEVEL_LIBS_$(1),typical)" \
+  IR_TREE_BUILT=$(PHYS_TREE_BUILT) IR_SDC=$(PHYS_PROJECT)/constraints/$(1)_func.sdc \
+  IR_PART_RESULT="$(3)" IR_SAIF="$(4)" IR_SAIF_SCOPE="$(PHYS_IR_SAIF_SCOPE_$(1))" \
+  IR_MIN_ANNOTATED_PCT=$(PHYS_IR_MIN_ANNOTATED_PCT) IR_VSRC="$(PHYS_IR_VSRC_$(1))" \
+  PLATFORM_DIR=$(PHYS_PLATFORM) $(OPENROAD) -no_init -no_splash -threads $(PHYS_THREADS) -exit \
+  $(PHYS_SCRIPTS)/ir_drop.tcl > $(basename $(5)).log 2>&1
+
+define phys_ir_session
+mkdir -p $(dir $(5))
+rm -f $(5)
+$(call phys_ir_openroad,$(1),$(2),$(3),$(4),$(5)) || { tail -20 $(basename $(5)).log; exit 1; }
+grep -q '^VSS_drop_mv' $(basename $(5)).part
+mv $(basename $(5)).part $(5)
+endef
+
 # $(1) level, $(2) database, $(3) partition result or empty
 define phys_ir_rule
 $$(PHYS_IR_DIR)/$(1).txt: $$(PHYS_STAGE_DIR)/$(1).source $$(PHYS_STAGE_DIR)/$(1).spef $(3) \
-    $$(PHYS_PROJECT)/constraints/$(1)_func.sdc $$(PHYS_SCRIPTS)/ir_drop.tcl \
+    $$(PHYS_PROJECT)/constraints/$(1)_func.sdc $$(PHYS_SCRIPTS)/ir_drop.tcl $$(PHYS_IR_SAIF) \
     $$(wildcard $$(PHYS_IR_VSRC_$(1)).*.vsrc)
-	mkdir -p $$(PHYS_IR_DIR)
-	IR_LEVEL=$(1) IR_RESULT=$$(PHYS_IR_DIR)/$(1).part IR_ODB=$(2) IR_SPEF=$$(PHYS_STAGE_DIR)/$(1).spef \
-	IR_LIBS="$$(call PHYS_LEVEL_LIBS_$(1),typical)" IR_TREE_BUILT=$$(PHYS_TREE_BUILT) \
-	IR_SDC=$$(PHYS_PROJECT)/constraints/$(1)_func.sdc IR_PART_RESULT="$(3)" \
-	IR_VCD="$$(PHYS_IR_VCD)" IR_VCD_SCOPE="$$(PHYS_IR_VCD_SCOPE_$(1))" \
-	IR_VSRC="$$(PHYS_IR_VSRC_$(1))" PLATFORM_DIR=$$(PHYS_PLATFORM) \
-	  $$(OPENROAD) -no_init -no_splash -threads $$(PHYS_THREADS) -exit \
-	  $$(PHYS_SCRIPTS)/ir_drop.tcl > $$(PHYS_IR_DIR)/$(1).log 2>&1 \
-	  || { tail -20 $$(PHYS_IR_DIR)/$(1).log; exit 1; }
-	grep -q '^VSS_drop_mv' $$(PHYS_IR_DIR)/$(1).part
-	mv $$(PHYS_IR_DIR)/$(1).part $$@
+	$$(call phys_ir_session,$(1),$(2),$(3),$$(PHYS_IR_SAIF),$$@)
 endef
 
 $(eval $(call phys_ir_rule,hzc_part,$(PHYS_PART_ODB),))
@@ -227,6 +294,17 @@ $(eval $(call phys_ir_rule,hzc_top,$(PHYS_TOP_ODB),$(PHYS_IR_DIR)/hzc_part.txt))
 ir-sum: $(PHYS_IR_DIR)/hzc_part.txt $(PHYS_IR_DIR)/hzc_top.txt $(PHYS_SCRIPTS)/ir_sum.py
 	$(PYTHON) $(PHYS_SCRIPTS)/ir_sum.py --limit-pct $(PHYS_IR_LIMIT_PCT) \
 	  --report $(PHYS_IR_DIR)/summary.rpt $(PHYS_IR_DIR)/hzc_part.txt $(PHYS_IR_DIR)/hzc_top.txt
+
+# The partition level must stop on an activity file whose names match none
+# of its registers.
+PHYS_IR_CASE := $(PHYS_PROJECT)/tests/cases/phys_ir_activity/unmatched.saif
+
+.PHONY: ir-activity-cases
+ir-activity-cases: $(PHYS_STAGE_DIR)/hzc_part.source $(PHYS_STAGE_DIR)/hzc_part.spef
+	mkdir -p $(PHYS_WORK)/cases
+	! $(call phys_ir_openroad,hzc_part,$(PHYS_PART_ODB),,$(PHYS_IR_CASE),$(PHYS_WORK)/cases/ir_unmatched.txt)
+	grep -q 'sets 0.0% of the register outputs' $(PHYS_WORK)/cases/ir_unmatched.log
+	@echo "phys_ir_activity: fails on an activity file that matches no register as expected"
 
 # ----------------------------------------------------------------------------
 # ECO 1 reserve

@@ -229,3 +229,16 @@ to give. The repair after global routing now puts a buffer at each group
 of sinks (30 um squares) more than 20 um from the driver; on run 042's
 global route that took the register clock pins over 70 ps at SS from 20
 (worst 198 ps) to none, with 11 buffers.
+
+IR sum. The own IR check (make ir-sum) read 3.14% on VDD and 3.67% on VSS
+for run 042 and run 041v's partition with the timer's default activity of
+0.1 transitions per cycle at every input, which gave the top's cells 97.3
+mW, most of it in the spine's placement buffers. It now takes the top
+testbench's workload at RTL over 8,192 cycles (97.6% of the top's register
+outputs and 99.9% of the partition's set from the file) and reads::
+
+    level       power (mW)  VDD (mV)  VDD %  VSS (mV)  VSS %
+    hzc_part         27.61      3.30   0.47      3.32   0.47
+    hzc_top         240.72      7.20   1.03      7.23   1.03
+
+so the sum is 1.50% and 1.51%, each level within its share.

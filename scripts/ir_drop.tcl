@@ -26,12 +26,101 @@ set_layer_rc -layer M9 -resistance 0.01
 # ----------------------------------------------------------------------------
 # Activity
 # ----------------------------------------------------------------------------
-if {$::env(IR_VCD) ne ""} {
-  read_vcd -scope $::env(IR_VCD_SCOPE) $::env(IR_VCD)
-  set activity "workload [file tail $::env(IR_VCD)], scope $::env(IR_VCD_SCOPE)"
-} else {
-  set_power_activity -input -activity 0.1
-  set activity "default: 0.1 transitions per clock cycle at every input, propagated"
+# The workload SAIF sets the registers, clock gates, macro outputs and input
+# ports that it names, and the timer propagates the rest. A file that sets
+# too few register outputs fails the run, because the timer's default input
+# activity would then decide the cell power.
+set saif       $::env(IR_SAIF)
+set saif_scope $::env(IR_SAIF_SCOPE)
+if {$saif eq "" || ![file readable $saif]} {
+  error "no workload activity file '$saif'"
+}
+read_saif -scope $saif_scope $saif
+
+with_output_to_variable annotation { report_activity_annotation }
+if {![regexp {saif\s+(\d+)} $annotation -> saif_pins]} {
+  set saif_pins 0
+}
+
+# Macro outputs
+# The timer starts activity only at the timing graph's roots and at Liberty
+# register outputs, so a macro output passes on none of the activity set on
+# it. In this session each driven macro output hands its net to a new input
+# port that takes the SAIF's figures, which makes the net a root.
+set duration       ""
+set timescale_ps   1.0
+set macro_activity [dict create]
+set scope_depth    [llength [split $saif_scope /]]
+set saif_path      {}
+set saif_file      [open $saif]
+while {[gets $saif_file line] >= 0} {
+  if {[regexp {^\s*\(INSTANCE (\S+)\s*$} $line -> name]} {
+    lappend saif_path $name
+  } elseif {[regexp {^\s*\(NET\s*$} $line]} {
+    lappend saif_path ""
+  } elseif {[regexp {^\s*\)\s*$} $line]} {
+    set saif_path [lrange $saif_path 0 end-1]
+  } elseif {[regexp {^\s*\((\S+) \(T0 \d+\) \(T1 (\d+)\).*\(TC (\d+)\)\)} $line -> pin high toggles]} {
+    if {[llength $saif_path] == $scope_depth + 2 && [join [lrange $saif_path 0 end-2] /] eq $saif_scope} {
+      dict set macro_activity "[lindex $saif_path end-1]/[string map {\\ {}} $pin]" [list $high $toggles]
+    }
+  } elseif {[regexp {^\(TIMESCALE (\d+) ?([a-z]+)\)} $line -> multiplier unit]} {
+    set timescale_ps [expr {$multiplier * [dict get {fs 0.001 ps 1.0 ns 1000.0 us 1e6} $unit]}]
+  } else {
+    regexp {^\(DURATION (\d+)\)} $line -> duration
+  }
+}
+close $saif_file
+
+set clock_period_ps ""
+foreach clock [all_clocks] {
+  set period [expr {1e12 * [sta::time_ui_sta [get_property $clock period]]}]
+  if {$clock_period_ps eq "" || $period < $clock_period_ps} {
+    set clock_period_ps $period
+  }
+}
+
+set macro_outputs 0
+set macro_set     0
+foreach inst [get_cells *] {
+  if {![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    incr macro_outputs
+    set key [get_full_name $pin]
+    if {$duration eq "" || ![dict exists $macro_activity $key]} continue
+    lassign [dict get $macro_activity $key] high toggles
+
+    set port "macro_output_$macro_set"
+    make_port $port input
+    disconnect_pin [get_full_name $net] $pin
+    connect_pin [get_full_name $net] [get_ports $port]
+    set_power_activity -input_ports [get_ports $port] \
+      -activity [expr {$toggles * $clock_period_ps / ($duration * $timescale_ps)}] \
+      -duty [expr {double($high) / $duration}]
+    incr macro_set
+  }
+}
+
+# Registers
+set register_outputs 0
+set register_set     0
+foreach cell [all_registers -cells] {
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    incr register_outputs
+    if {[lindex [get_property $pin activity] 2] eq "saif"} {
+      incr register_set
+    }
+  }
+}
+set register_pct [expr {$register_outputs == 0 ? 0.0 : 100.0 * $register_set / $register_outputs}]
+set activity [format "workload %s (scope %s), %d pins: %d of %d register outputs (%.1f%%), %d of %d macro outputs" \
+  [file tail $saif] $saif_scope $saif_pins $register_set $register_outputs $register_pct $macro_set $macro_outputs]
+puts "activity: $activity"
+if {$register_pct < $::env(IR_MIN_ANNOTATED_PCT)} {
+  error [format "activity file sets %.1f%% of the register outputs, below %s%%" $register_pct $::env(IR_MIN_ANNOTATED_PCT)]
 }
 
 # ----------------------------------------------------------------------------

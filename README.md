@@ -67,7 +67,7 @@ typical-only views and are estimates.
 | Top outline | about 1.4:1, channels at most 12 um | 596.754 x 424.710 um die (1.41), 10.4 um channels | specification, section 10.2 |
 | SLVT share | at most 32% of cells | 9.1% (partition, placed), 9.3% (top, placed, run 024) | own check |
 | ECO 1 reserve | at least 150 ps at SS | +204.3 ps on the worst field's write select with the ECO gate; bank read and loop at least +365.7 ps through the compare (run 039: -107.1 ps) | make eco1-reserve, run 041 |
-| Static IR drop, partition plus top | at most 3% | 3.14% VDD, 3.67% VSS (top 2.52% and 3.03%, partition 0.62% and 0.63%) at the check's default activity, which gives the top's cells 97.3 mW against 9.8 mW under the sign-off run's workload; the top's own level passes the sign-off IR group (run 042); run 023 read 2.34% and 2.14% placed on the first outline | own check, runs 042 and 041v |
+| Static IR drop, partition plus top | at most 3% | 1.50% VDD, 1.51% VSS (top 1.03% and 1.03%, partition 0.47% and 0.47%) with the top testbench's workload activity over 8,192 cycles, set at the flops and propagated between them; the timer's default activity had read 3.14% and 3.67% | own check (make ir-sum), runs 042 and 041v |
 | Port budgets 610, 420, 375 ps and 5 ns | met at sign-off | partition port budgets pass (run 041v); top primitive inputs miss hold at FF by up to 16.5 ps (run 038) | sign-off runs, runs 041v and 038 |
 
 ## Tools
@@ -93,7 +93,7 @@ scan shift simulation through every chain (`scan-shift`), a four-state reset
 simulation (`xprop`), flat timing across the hierarchy (`flat-timing`), the
 SLVT share (`slvt-share`), a clock skew and insertion report
 (`clock-report`), the IR drop of partition plus top against a 50 um bump
-array (`ir-sum`), the partition's timing reserve for ECO 1 (`eco1-reserve`)
+array under the top testbench's workload activity (`ir-sum`), the partition's timing reserve for ECO 1 (`eco1-reserve`)
 and the floorplan checks. `make views` writes GDS, LEF, Liberty, netlist, SPEF and
 SDC of both levels to build/views. Other targets: `make cases` regenerates
 the bench cases, `make model` runs the Murphi models, and `part-STAGE` and
@@ -158,12 +158,13 @@ before its final report.
   limit (they now carry 160 ps), and hold by 11.1 ps at FF in the top. The
   scan shift and four-state checks pass on run 042's top and on run 041's
   partition.
-- The own IR sum misses 3% at the timer's default activity (run 042 and
-  041v: 3.14% VDD, 3.67% VSS), because that activity gives the top's cells
-  ten times the power of the sign-off run's workload. The project has no
-  workload activity file of its own for this check yet. M5 straps at 2.7
-  um would pass it at the default activity (2.37% and 2.39% on a rebuilt
-  copy of run 042's grid) but double the via stacks in the spine.
+- The own IR sum takes its activity from the top testbench's workload at
+  RTL (make ir-activity, a Verilator build of about 15 minutes). The
+  activity is set at flops, clock gates, macro outputs and ports and
+  propagated by the timer in between, and the window is all busy traffic,
+  so the top's cells draw 19.8 mW there against 9.8 mW over the sign-off
+  run's whole workload. The timer's default activity had read 3.14% and
+  3.67% on the same layouts.
 - The power-up holdoff of the control crossing assumes that rst_reg_n falls
   no more than about 9 ns after rst_core_n at power-up.
 - Surviving mutants judged equivalent under the specification: a line
