@@ -52,3 +52,10 @@ alone went from -15,871.0 to -8,157.4 ps in 100 passes (-65.6 ps worst),
 where the stopped repair had reached -12,148.9 ps in 130. The hold repair
 now frees them, and the tree step was resumed from its database saved
 before repair.
+
+With the HB cells the resumed hold repair went from -112.8 ps to -39.7 ps
+(-15,871.0 to -623.5 ps in all) in 700 passes and then held there for
+another 120 passes on scan inputs beside the late-fed leaves, so the hold
+repair is now capped at 800 passes and the tree step was resumed once more
+with the cap. Global routing follows it; neither had finished when this
+record was last written.
