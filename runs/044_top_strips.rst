@@ -54,7 +54,7 @@ now frees them, and the tree step was resumed from its database saved
 before repair.
 
 With the HB cells the resumed hold repair went from -112.8 ps to -39.7 ps
-(-15,871.0 to -623.5 ps in all) in 700 passes and then held there for
+(-15,941.5 to -623.5 ps in all) in 700 passes and then held there for
 another 120 passes on scan inputs beside the late-fed leaves, so the hold
 repair is now capped at 800 passes and the tree step was resumed once more
 with the cap. Global routing follows it; neither had finished when this
