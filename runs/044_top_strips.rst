@@ -55,7 +55,11 @@ before repair.
 
 With the HB cells the resumed hold repair went from -112.8 ps to -39.7 ps
 (-15,941.5 to -623.5 ps in all) in 700 passes and then held there for
-another 120 passes on scan inputs beside the late-fed leaves, so the hold
-repair is now capped at 800 passes and the tree step was resumed once more
-with the cap. Global routing follows it; neither had finished when this
-record was last written.
+another 120 passes on scan inputs beside the late-fed leaves. A second
+resume passed -max_iterations 800 to the hold repair, but the repair does
+not count its passes against it: it reached the same -39.7 ps and
+-623.5 ps by pass 790 and went on past pass 820, and it was stopped by
+hand. The option was taken out again, and the tree step of run 044 has no
+saved result yet. The hold repair needs a stop that the installed repair
+honours, or chains that do not link the late-fed port-register leaves to
+ordinary ones, before the run goes on to global routing.

@@ -119,10 +119,6 @@ export HOLD_SLACK_MARGIN      = 6
 # of the setup repair (run 043: +5 ps there read -32 ps at sign-off's
 # derates).
 export SETUP_CLOCK_SPREAD_PS  = 40
-# Run 044's hold repair after the tree held -623.5 ps in all from its 700th
-# pass to its 820th, so passes beyond 800 are left to the repair after
-# global routing.
-export HOLD_REPAIR_MAX_ITERATIONS = 800
 export SETUP_SLACK_MARGIN     = 5
 # Cloned clock gates split a gated branch after the tree and left their
 # enable nets unbuffered, 4.4 ns of slew at sign-off (run 036).

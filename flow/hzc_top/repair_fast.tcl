@@ -42,7 +42,7 @@ proc repair_timing_fast {args} {
     set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* \
                                     */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
     unset_dont_use $delay_cells
-    repair_timing_helper -hold -max_iterations $::env(HOLD_REPAIR_MAX_ITERATIONS)
+    repair_timing_helper -hold
     set_dont_use $delay_cells
   }
 }
