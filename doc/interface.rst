@@ -210,9 +210,9 @@ The union box spans the boxes of the non-empty views, and its super-tile range
 is sx from ux0 >> 8 to ux1 >> 8 and sy from uy0 >> 8 to uy1 >> 8. The early
 test may reject a primitive only when far is greater than the true maximum of
 every super-tile in the range. The true maximum is the largest stored fine
-maximum of the super-tile over both eyes, for any value that section 9 allows
-the primitive to see. A primitive that could be rejected may also pass, except
-as section 9.3 states. A rejected primitive gives no result, and neither does
+maximum of the super-tile over both eyes, for some value of each fine tile
+that section 9.1 allows the primitive to see. A primitive that could be
+rejected may also pass, except as section 9.3 states. A rejected primitive gives no result, and neither does
 a primitive whose views are both empty.
 
 4.2 Steps
@@ -355,7 +355,9 @@ Each link has 8 entries in the block. The rules below hold on each link:
 upd_link_up falls only at a core reset. An update sent without a credit, or
 while upd_link_up is low, is a protocol error with an undefined outcome.
 Without contention the credit of an update sent in cycle U is returned in
-cycle U + 4.
+cycle U + 4. Updates wait behind older tests, so while res_ready is low the
+link credits stop once the partitions hold all the tests they can. res_ready
+must not wait for an update credit.
 
 7 Register port
 ===============
@@ -419,7 +421,7 @@ Registers are 32 bits wide at the byte addresses given below.
      - UPDATE_COUNT
      - RO
      - 0
-     - updates taken on the four links, reserved operations included
+     - updates that have left the four link queues, reserved operations included
    * - 0x20
      - REFRESH_COUNT
      - RO
@@ -448,6 +450,12 @@ STATUS and the counts are read from the latest snapshot that has crossed from
 the core. A read whose reg_req rises at least 20 regclk cycles after an event
 in the core returns a snapshot that includes the event. Until the first
 snapshot after a register reset has arrived, STATUS and the counts read 0.
+A core reset counts as an event at the rise of rst_core_n. Until then a read
+can return the last snapshot from before the reset, which can lack the events
+of the 20 regclk cycles before rst_core_n fell. After a register reset the
+rule holds for reads whose reg_req rises at least 20 regclk cycles after
+rst_reg_n rises, and an earlier read returns 0 or the last snapshot from
+before the reset.
 The core acts on a CONTROL value from 12 regclk cycles after the reg_ack of
 its write rises. A read of CONTROL returns the written value at once.
 
@@ -490,7 +498,8 @@ An update is seen by all steps of a primitive taken in or after the cycle
 in which its credit is returned, in the masks, the accept bits and the early
 test. For a primitive taken earlier the order is free. Each fine tile's
 survive bit, and each coarse tile's accept bit, may then follow either the
-value before or the value after the update.
+value before or the value after the update. Once a step has followed the value
+after an update, every later step does.
 
 9.2 Meeting cases
 -----------------
@@ -512,9 +521,9 @@ below.
      - applied in the order sent, so different fields both change and on one
        field the later value stands
    * - two updates to one fine tile on two links, the second sent before the
-       first's credit returns
+       cycle of the first's credit
      - applied in either order, and the field ends with either value
-   * - the same, the second sent after the first's credit returns
+   * - the same, the second sent in or after that cycle
      - the first is applied first
    * - clear and fine update to one coarse tile
      - as for two updates, with the outcome of applying them one after the
@@ -523,6 +532,8 @@ below.
      - the early test stays within section 4.1
    * - update raising a super-tile above its held maximum
      - seen by the early test as in section 9.1
+   * - update links while res_ready is low
+     - credits can stop until results are taken
    * - reserved operation on a link
      - taken, credited and counted, with no other effect
    * - access to an unmapped register address
@@ -537,11 +548,14 @@ below.
 9.3 Settled maxima
 ------------------
 
-Once refresh_enable has been set and no update has been sent on any link for
-4,096 core cycles, the early test rejects every primitive whose far bound
-exceeds the true maximum of every super-tile in its union range. This holds
-for super-tiles whose coarse tiles in both eyes have all been cleared since
-the last core reset, and it does not hold after ECO 1.
+Once the core has held refresh_enable at 1, and no update has been sent on
+any link, for a time in which res_ready was high in 4,096 core cycles, the
+early test rejects every primitive whose far bound exceeds the true maximum of
+every super-tile in its union range. This holds for super-tiles whose coarse
+tiles in both eyes have all been cleared since the last core reset. After
+ECO 1 it holds only for super-tiles in which every fine update at or above the
+stored field was followed by a clear in the super-tile sent after that
+update's credit returned.
 
 10 Resets
 =========
@@ -554,6 +568,7 @@ fourth when the fall lands in the synchronizer's setup window. From that edge
 prim_ready, res_valid, updN_credit and upd_link_up are low. Transfers
 completed at earlier edges stand, so a result taken is delivered, and a
 primitive or update taken is discarded with the rest of the block's contents.
+A transfer at the closing edge itself completes like one at an earlier edge.
 A core reset alone has the following effects:
 
 - All primitives, results and updates inside the block are discarded.
@@ -564,9 +579,10 @@ A core reset alone has the following effects:
 After rst_core_n rises, prim_ready and upd_link_up stay low until a control
 word has arrived and all partitions have granted their initial credits. Then
 core_ready is set, prim_ready may rise, upd_link_up rises and the link credits
-follow. With the register side running, this takes at most 16 regclk cycles
-from the rise of rst_core_n. If the register side is in reset, the core waits
-for the control word that follows its release.
+follow. With rst_reg_n high from at least 2 regclk cycles before rst_core_n
+rises, this takes at most 16 regclk cycles from that rise. If the register
+side is in reset, the core waits for the control word that follows its
+release.
 
 10.2 Register reset
 -------------------
@@ -768,11 +784,11 @@ high.
      - Cycles
      - Condition
    * - rsp_valid after req_valid
-     - 4
-     - a response credit held (LANES = 16)
+     - 4 for a test at LANES = 16, 5 at LANES = 8, 3 for an idle request
+     - a response credit held
    * - req_credit after req_valid
-     - 4
-     - earliest, in the cycle of rsp_valid
+     - as rsp_valid
+     - in the cycle of rsp_valid at the earliest
    * - upd_credit after upd_valid
      - 3
      - the update leaves the update queue at once (2 for operation 3)
@@ -785,7 +801,8 @@ high.
 
 The update credit is returned when the update leaves the update queue, before
 the memories have served it. With no updates the partition serves at least
-990 tests per 1000 cycles, and its testbench reports
+990 tests per 1000 cycles at LANES = 16 and 495 at LANES = 8, and its
+testbench reports
 part_tests_per_kcycle_updates with updates.
 
 11.5 Reset
@@ -809,7 +826,8 @@ The ECO revisions change the base behaviour as follows:
 - ECO 1 makes a fine update (op 0) replace field f only when max is below the
   old field. The coarse rules and the lowering reports are unchanged. Two
   fine updates to one fine tile then leave the smallest of the old value and
-  both new values, whatever their order, and section 9.3 no longer holds.
+  both new values, whatever their order, and section 9.3 holds only as it
+  states for ECO 1.
 - ECO 2 makes CONTROL bit 1 early_test_override, read and write, reset 0.
   While the core holds it at 1 the early test rejects no primitive, and the
   core takes it with the timing of section 7.4.
