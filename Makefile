@@ -31,7 +31,7 @@ bench-part:
 bench-top:
 	$(SIGNOFF) run signoff/hzc_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/hzc_top.bench
 
-flow-checks: early floorplan-check
+flow-checks: early floorplan-check exception-paths
 
 early: part-place part-abstract top-synth
 	$(SIGNOFF) run signoff/hzc_part.toml -j $(JOBS) --early $(PART_PLACED_ODB) --out build/signoff/hzc_part.early

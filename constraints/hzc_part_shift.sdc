@@ -23,15 +23,19 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM views are typical only, so their arcs carry a 10% derate.
+# The SRAM views are typical only, so their arcs carry a 10% derate. Their
+# setup and hold checks are raised by 10% at both ends of the range, since a
+# shorter check would give less margin.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_*]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram7_*]
 
 # ----------------------------------------------------------------------------
 # Test inputs
 # ----------------------------------------------------------------------------
-# Shift mode: scan enable on
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free in shift, so its paths to every SE pin and clock gate
+# are timed for setup and hold.
 
 # ----------------------------------------------------------------------------
 # Port environment

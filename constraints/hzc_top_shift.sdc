@@ -30,8 +30,8 @@ set_timing_derate -late  1.05 -net_delay
 # Shift mode: test mode on, so every reset comes straight from its port
 set_case_analysis 1 [get_ports test_mode]
 
-# Shift mode: scan enable on
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free in shift, so its paths to every SE pin and clock gate
+# are timed for setup and hold.
 
 # The tester holds both resets inactive while it shifts
 set_case_analysis 1 [get_ports {rst_core_n rst_reg_n}]
@@ -108,6 +108,11 @@ set_input_delay  {*}$register_outside -min 0    [get_ports {scan_in[16]}]
 set_output_delay {*}$register_outside -max 5000 [get_ports {scan_out[16]}]
 set_output_delay {*}$register_outside -min 0    [get_ports {scan_out[16]}]
 
+# scan_en also reaches the regclk chain and clock gates, so the tester's
+# budget holds against regclk as well.
+set_input_delay  {*}$register_outside -max 5000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$register_outside -min 0    -add_delay [get_ports scan_en]
+
 # ----------------------------------------------------------------------------
 # Crossings between core and regclk
 # ----------------------------------------------------------------------------
@@ -120,3 +125,9 @@ set_max_delay 937 -ignore_clock_latency -from [get_clocks core] -to [get_clocks 
 # The clocks are asynchronous, so the crossings have no hold relation.
 set_false_path -hold -from [get_clocks regclk] -to [get_clocks core]
 set_false_path -hold -from [get_clocks core] -to [get_clocks regclk]
+
+# scan_en is timed against each clock at the registers of that clock. Its
+# delay against the other clock describes no path of the tester, so those
+# pairs are bounded by the shift period in place of the crossing bound.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core] -through [get_ports scan_en] -to [get_clocks regclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks regclk] -through [get_ports scan_en] -to [get_clocks core]

@@ -122,7 +122,9 @@ inputs. The SRAMs are disabled and the clock gates are open while scan_en is
 high. The scan flops have only an inverting output, so shift data inverts at
 each flop. Each partition chain holds about 2,065 flops. The stitched chain
 lengths are to be measured. In func mode scan_en and test_mode must be held
-at 0.
+at 0. The shift SDC leaves scan_en free and gives it 5 ns of the shift period
+outside the block against each clock, so its paths to every SE pin and clock
+gate are timed for setup and hold.
 
 7 Hand-off views
 ================

@@ -148,8 +148,9 @@ PDK's abstracts.
 
 The PDK ships no behavioural model for either macro, so the testbench uses the
 project's own. The macros have a typical-only timing view (clock to output
-218 ps, setup and hold 50 ps at all corners). Their arcs carry a 10% derate,
-and slack through a macro is an estimate.
+218 ps, setup and hold 50 ps at all corners). Their delay arcs carry a 10%
+derate, their setup and hold checks are raised by 10% to 55 ps, and slack
+through a macro is an estimate.
 
 3 Top pipeline
 ==============

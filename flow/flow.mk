@@ -5,7 +5,7 @@
 FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR  := $(abspath $(FLOW_DIR)/..)
 FLOW_HOME    ?= /opt/orfs/flow
-FLOW_CORES   ?= 6
+FLOW_CORES   ?= 12
 
 # ----------------------------------------------------------------------------
 # hzc_part

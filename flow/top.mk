@@ -233,3 +233,30 @@ floorplan-check-bad:
 	  fi; \
 	  echo "$$(basename $$case): fails on $$expect as expected"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Path-delay exceptions through ports
+# ----------------------------------------------------------------------------
+# Each set_max_delay with -through in the top's shift SDC must match a timed
+# path on the synthesized netlist. The bad case adds one that matches none
+# and must fail on it.
+STA               ?= sta
+EXCEPTION_SCRIPT  := $(TOP_PROJECT)/scripts/exception_paths.tcl
+EXCEPTION_BAD_SDC := $(CASES)/exception_paths_bad/unmatched.sdc
+EXCEPTION_CHECK    = EXC_LIBS="$(PHYS_LIBS_slow) $(PART_VIEWS)/hzc_part_slow.lib" \
+                     EXC_NETLIST=$(TOP_SYNTH_V) EXC_TOP=hzc_top \
+                     $(STA) -no_init -no_splash -exit $(EXCEPTION_SCRIPT)
+
+.PHONY: exception-paths exception-paths-good exception-paths-bad
+exception-paths: exception-paths-good exception-paths-bad
+
+exception-paths-good: $(TOP_SYNTH_V) $(PART_VIEWS)/hzc_part_slow.lib
+	set -o pipefail; EXC_SDC=$(TOP_PROJECT)/constraints/hzc_top_shift.sdc $(EXCEPTION_CHECK) | grep -E '^(PASS|FAIL) '
+
+exception-paths-bad: $(TOP_SYNTH_V) $(PART_VIEWS)/hzc_part_slow.lib
+	@output=$$(EXC_SDC="$(TOP_PROJECT)/constraints/hzc_top_shift.sdc $(EXCEPTION_BAD_SDC)" \
+	  $(EXCEPTION_CHECK) 2>&1); status=$$?; \
+	if [ $$status -ne 1 ] || ! echo "$$output" | grep -q '^FAIL  unmatched.sdc:'; then \
+	  echo "$$output" | tail -20; echo "exception_paths_bad: expected FAIL on unmatched.sdc, status $$status"; exit 1; \
+	fi; \
+	echo "exception_paths_bad: fails on unmatched.sdc as expected"

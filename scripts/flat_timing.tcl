@@ -83,10 +83,12 @@ foreach partition $partitions {
 set ::clock_tree_built $::env(FLAT_CLOCK_TREE_BUILT)
 read_sdc $::env(FLAT_SDC)
 
-# The top SDC has no SRAM, so the partition's SRAM derate is repeated here.
+# The top SDC has no SRAM, so the partition's SRAM derates are repeated here.
 # Their views are typical only.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_*]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram7_*]
 
 foreach sdc_file $::env(FLAT_EXTRA_SDC) {
   read_sdc $sdc_file
