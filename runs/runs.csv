@@ -46,3 +46,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 048,hzc_part,gds (ECO 1),5.6,0,2.3,,28,4810,"ECO 1 by script on run 041v's routed database, rebuilt from an empty build folder with the same sign-off figures: 80 cells added, 64 removed, none moved; patched bench passes and fails on the frozen RTL; sign-off passes every group but routing and DRC (59 router violations, 28 DRC markers: corner spacing between the rerouted nets and untouched nets held as special wires) and record; ECO paths +212.8 ps setup at SS"
 044,hzc_top,clock tree,-29.1,,3.0,,,,"run 043's placement with the strips moved to emptier rows; the resizer's hold repair after the tree churned at up to 30 s per pass on scan inputs and primitive capture registers and was replaced by a delay cell at each failing endpoint (1,273 cells); build folder lost before global routing"
 047,hzc_top,clock tree,-28.5,,3.0,,,,"run 044's flow from synthesis on the partitions of run 041v rebuilt: placed -26.0 ps on one endpoint (core reset synchronizer to upd3_credit); tree with 119 feeds, 1,323 hold delay cells, setup -28.5 ps and hold +3.0 ps on placement parasitics"
+049,hzc_part,gds,1.6,0,3.4,0,0,4807,"constraints of commit 660faf2 (SRAM setup and hold checks derated to 55 ps, scan_en timed in shift) from an empty build folder on 12 threads: detailed routing 13,162 to 0 in eight passes (1 h 28 min), 31 threshold swaps; whole sign-off passed every group but record, whose exceptions and timed endpoints moved with the constraints; figures are sign-off setup at SS and hold at FF"

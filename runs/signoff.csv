@@ -1,15 +1,15 @@
 name,figure,value
 hzc_part,bench_part_tests_per_kcycle,998
 hzc_part,bench_part_tests_per_kcycle_updates,710
-hzc_part,cell_area_um2,4807.59
+hzc_part,cell_area_um2,4807.1
 hzc_part,core_area_um2,23841.2
 hzc_part,die_area_um2,24526.6
 hzc_part,excepted_endpoints,0
-hzc_part,exceptions,2
-hzc_part,hold_slack_ns,0.002301
+hzc_part,exceptions,1
+hzc_part,hold_slack_ns,0.003401
 hzc_part,period_ns,0.937
-hzc_part,power_mw,41.8678
-hzc_part,setup_slack_ns,0.005598
+hzc_part,power_mw,41.9559
+hzc_part,setup_slack_ns,0.001597
 hzc_part,synth_cells,32578
-hzc_part,timed_endpoints,20799
-hzc_part,wire_length_um,301992
+hzc_part,timed_endpoints,25454
+hzc_part,wire_length_um,306352
