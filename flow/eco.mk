@@ -6,7 +6,7 @@ ECO_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ECO_PROJECT  := $(abspath $(ECO_FLOW_DIR)/..)
 PYTHON       ?= python3
 SIGNOFF      ?= signoff
-ECO_JOBS     ?= 3
+ECO_JOBS     ?= 10
 
 .PHONY: eco1-rtl eco1-synth eco1-layout eco1-signoff
 
@@ -73,12 +73,28 @@ ECO1_LOGS    := $(ECO1_WORK)/logs/asap7/hzc_part/base
 ECO1_STEPS    = $(MAKE) --no-print-directory -f $(ECO_FLOW_DIR)/flow.mk part-steps \
                 PART_WORK=$(ECO1_WORK) FLOW_CORES=$(ECO_JOBS)
 
+# The router can stop on DRT-1231 at a pin of an untouched net. The pin that
+# it names is added to a list, whose nets the script routes afresh with the
+# changed ones, and the script runs again from the signed-off database. A
+# stop for any other reason, or at a pin already listed, ends the step.
+ECO1_RELEASE_PINS := $(ECO1_RESULTS)/eco1_release_pins.txt
+ECO1_ROUTE_TRIES  ?= 8
+
 $(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_BASE)/6_final.odb $(ECO_FLOW_DIR)/eco/eco1_part.tcl
 	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
 	rm -f $@
+	: > $(ECO1_RELEASE_PINS)
 	cp $(ECO1_BASE)/1_2_yosys.v $(ECO1_BASE)/1_synth.sdc $(ECO1_BASE)/clock_period.txt $(ECO1_RESULTS)/
-	ECO1_START_ODB=$(ECO1_BASE)/6_final.odb ECO1_START_SPEF=$(ECO1_BASE)/6_final.spef \
-	  $(ECO1_STEPS) STEPS="run RUN_SCRIPT=$(ECO_FLOW_DIR)/eco/eco1_part.tcl RUN_LOG_NAME_STEM=6_eco1"
+	for try in $$(seq $(ECO1_ROUTE_TRIES)); do \
+	  ECO1_START_ODB=$(ECO1_BASE)/6_final.odb ECO1_START_SPEF=$(ECO1_BASE)/6_final.spef \
+	  ECO1_RELEASE_PINS=$(ECO1_RELEASE_PINS) \
+	    $(ECO1_STEPS) STEPS="run RUN_SCRIPT=$(ECO_FLOW_DIR)/eco/eco1_part.tcl RUN_LOG_NAME_STEM=6_eco1" && break; \
+	  cp $(ECO1_LOGS)/6_eco1.log $(ECO1_LOGS)/6_eco1_try$$try.log; \
+	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO1_LOGS)/6_eco1.log | head -n 1); \
+	  if [ -z "$$pin" ] || grep -qxF "$$pin" $(ECO1_RELEASE_PINS); then exit 1; fi; \
+	  echo "eco1: route try $$try stopped at $$pin"; \
+	  echo "$$pin" >> $(ECO1_RELEASE_PINS); \
+	done
 	test -s $@
 
 $(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb $(ECO_FLOW_DIR)/common/final_vt_swap.tcl \

@@ -269,7 +269,32 @@ report_worst_slack -min -digits 1
 # ============================================================================
 # Routing
 # ============================================================================
-# Nets whose pins changed lose their wires and get new guides.
+# Nets whose pins changed lose their wires and get new guides. The router
+# can stop on DRT-1231 at a pin of an untouched net near the change. The
+# make step then lists that pin and runs the script again, and each listed
+# pin's net is routed afresh with the changed nets.
+set released 0
+if {[info exists ::env(ECO1_RELEASE_PINS)] && [file exists $::env(ECO1_RELEASE_PINS)]} {
+  set file [open $::env(ECO1_RELEASE_PINS)]
+  foreach pin_name [split [read $file] "\n"] {
+    if {$pin_name eq ""} continue
+    set separator [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco1: no instance for pin $pin_name"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$separator + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco1: pin $pin_name has no net"
+    }
+    lappend touched_nets [$iterm getNet]
+    incr released
+  }
+  close $file
+  set touched_nets [lsort -unique $touched_nets]
+}
+puts "eco1: $released nets released at pins named by an earlier route"
+
 foreach net $touched_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -278,72 +303,9 @@ foreach net $touched_nets {
 global_route -end_incremental
 puts "eco1: [llength $touched_nets] nets to route"
 
-# The router reads every routed net into its own model, which took over
-# 15 GB on this partition, and it stopped on DRT-1231 at a pin of an
-# untouched net. Every other signal net is therefore held for the route as
-# a special net whose shapes are its own wires, so that the router sees
-# them, keeps clear of them and leaves them alone. Their wires are set
-# aside meanwhile and attached again afterwards, unchanged.
-set path_iterator [odb::new_dbWirePathItr]
-set path          [odb::new_dbWirePath]
-set path_shape    [odb::new_dbWirePathShape]
-set held {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set wire  [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-  $path_iterator begin $wire
-  while {[$path_iterator getNextPath $path]} {
-    while {[$path_iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-    }
-  }
-  $wire detach
-  $net setSpecial
-  $net clearGuides
-  lappend held [list $net $wire $swire]
-}
-puts "eco1: [llength $held] routed nets held"
-
-# Pin access stored by the first route is cleared, so that the router
-# computes and writes one consistent set. With the stored set it stopped on
-# DRT-0300 while writing its result.
-set pin_access [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPinAccessIdx] >= 0} {
-    dict set pin_access [[$inst getMaster] getName] [$inst getPinAccessIdx] 1
-  }
-  $inst setPinAccessIdx -1
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-}
-dict for {master_name indices} $pin_access {
-  foreach index [dict keys $indices] {
-    [find_master $master_name] clearPinAccess $index
-  }
-}
-
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco1_drc.rpt \
                -output_maze $::env(RESULTS_DIR)/6_eco1_maze.log \
                -verbose 1
-
-foreach entry $held {
-  lassign $entry net wire swire
-  odb::dbSWire_destroy $swire
-  $net clearSpecial
-  $wire attach $net
-}
 
 foreach net $touched_nets {
   if {[$net getWire] eq "NULL"} {

@@ -13,32 +13,33 @@ banks and one 128x64 coarse store, and is placed eight times.
 ![Routed top with its eight partitions, run 042](runs/hzc_top_final.png)
 
 The design is **not signed off**: the partition is, the top and the two
-ECOs are not. The partition is routed to GDS on its 46% outline with no
-routing violation (run 041), and with 67 threshold swaps on the routed
-database its whole sign-off run gives `SIGNOFF PASS hzc_part: 29 passed`
-(run 041v, rebuilt from an empty build folder with the same figures). The
-top (picture above) was routed to GDS with those partitions (run 042):
-no routing violation after 20 passes, and after 155 threshold swaps on the
-routed database +5.6 ps setup and +8.1 ps hold at SS on the final report's
-own extraction. Its whole sign-off run meets setup at every corner,
-passes 25 groups (DRC on 516 sampled windows, LVS, IR, gate-level
-simulation and equivalence among them) and misses hold by up to 6.0 ps at
-FF, clock slew at TT on 22 pins and signal slew on 222 pins; its record
-check failed, since the run was not recorded. After run 042 the top RTL was changed to
-meet the size limit (39,969 logic cells against 45,000, was 47,048) and to
-split the result outputs' select, so run 042's layout is of the previous
-top RTL (commit 14388f1). The frozen top RTL is placed (-26.0 ps setup on
-one endpoint, the core reset synchronizer to the upd3_credit register) and
-through its clock tree (-28.5 ps setup, +3.0 ps hold) in run 047, and has
-not been routed in detail or signed off.
+ECOs are not. The partition's SDCs derate the SRAMs' setup and hold checks
+to 55 ps and time scan_en in shift (commit 660faf2). Rebuilt with them from
+an empty build folder and routed with no violation, the partition gives
+`SIGNOFF PASS hzc_part` with +1.6 ps setup at SS and +3.4 ps hold at FF
+(run 049). The top (picture above) was routed to GDS with earlier
+partitions in run 042, whose sign-off run met setup at every corner and
+missed hold by up to 6.0 ps at FF, clock slew at TT on 22 pins and signal
+slew on 222 pins. Run 042's layout is of the previous top RTL (commit
+14388f1). The frozen top RTL is placed and through its clock tree (run
+047), and its global route does not clear its overflow: at the spine
+between the first two partition columns about 1,900 nets cross, half of
+them the super-tile maxima's outputs, and the router spills into the
+partitions' edges (run 051). It has not been routed in detail or signed
+off, so the top's pending rows still carry run 042's figures.
 
-ECO 1 runs as a script on the signed-off partition (run 048): 80 cells
-added, 64 removed and none moved, proved equivalent to the patched RTL,
-with the ECO's paths at +212.8 ps setup at SS. Its sign-off passes every
-group but routing and DRC, which fail on 59 spacing violations where the
-ECO's route met untouched nets held as special wires. ECO 2 (22 cells) has
-been tried on placed and routed copies of earlier tops (run 046) and waits
-for the routed frozen top.
+ECO 1 runs as a script on the signed-off partition. On run 041v's
+partition (run 048) it added 80 cells, removed 64 and moved none, was
+proved equivalent to the patched RTL and kept its paths at +212.8 ps setup
+at SS, but its route held untouched nets as special wires and left 59
+spacing violations. The script now routes every net as an ordinary net
+and, where the router stops on DRT-1231 at a pin of an untouched net,
+routes that net afresh as well and starts again. On run 049's partition
+its first try stopped on one such pin in the third pass, 52 minutes in
+(run 050), so ECO 1 has no routed layout on the signed-off partition yet.
+ECO 2 (22 cells) has been tried on placed
+and routed copies of earlier tops (run 046) and waits for the routed frozen
+top.
 
 The RTL of both levels is frozen (specification, section 17): the
 partition at commit 5ec5f41 with its 128.304 x 191.160 um outline, the top
@@ -61,11 +62,13 @@ typical-only views and are estimates.
 | Partition tests per 1000 cycles, no updates | at least 990 | 998 | partition bench, throughput |
 | Coverage, lines and branches | at least 90% | 100% and 100% (partition), 100% and 100% (top, scan reset arm excluded) | signoff coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass on both levels; survivors listed under open items | signoff mutants |
-| Partition setup at SS, routed | no violation | +5.6 ps (run 039: -4.0 ps on the coarse maximum tree) | sign-off run, run 041v |
-| Partition hold at SS and FF, routed | no violation | +2.3 ps after 67 threshold swaps (run 041 as routed: -0.7 ps at FF on rst_n; run 039: -6.8 ps) | sign-off run, run 041v |
-| Partition slew at SS | within the library limit | no pin over at any corner (run 035: 19 at SS) | sign-off run, run 041v |
-| Partition DRC, LVS, IR (own level), gate-level simulation | clean, within 1%, pass | pass, pass, 0.52%, pass | sign-off run, run 041v |
-| Partition port-register skew | within the command's limit | 31.3 ps (at most 46.9) | sign-off run, run 041 |
+| Partition setup at SS, routed | no violation | +1.6 ps with the SRAM checks at 55 ps (run 041v: +5.6 ps with 50 ps) | sign-off run, run 049 |
+| Partition hold at SS and FF, routed | no violation | +3.4 ps at FF after 31 threshold swaps (run 041v: +2.3 ps with 50 ps SRAM checks) | sign-off run, run 049 |
+| SRAM input hold, derated by 10% | 55 ps check met at FF | +19.3 ps at the worst of 1,129 inputs | own sta session on the final SPEF, run 049 |
+| scan_en in shift, partition | setup and hold met at SS and FF | hold +27.6 ps and setup 8.7 ns at FF | sign-off run (shift) and own sta session, run 049 |
+| Partition slew at SS | within the library limit | no pin over at any corner (run 035: 19 at SS) | sign-off run, run 049 |
+| Partition DRC, LVS, IR (own level), gate-level simulation | clean, within 1%, pass | pass, pass, 0.52%, pass | sign-off run, run 049 |
+| Partition port-register skew | within the command's limit | 24.3 ps (at most 46.9) | sign-off run, run 049 |
 | Top port-register skew and clock slew | within the command's limits, clock slew 60 ps at TT | skew within the limit at every corner (run 038: 98.4 ps against 46.9); clock slew 124.2 ps at TT on 22 of 11,212 clock pins (regclk, register file) | sign-off run, run 042 |
 | SRAM clock ahead of the flops' mean | about 50 ps | 76 to 89 ps, with the buffer at the SRAMs' centre | runs 033 and 035 |
 | Top setup at SS after placement | worst slack at least -47 ps | 0.0 ps, no endpoint missed, at density 0.55 (run 038: -143.2 ps at 0.42) | run 042 |
@@ -80,7 +83,7 @@ typical-only views and are estimates.
 | Static IR drop, partition plus top | at most 3% | 1.50% VDD, 1.51% VSS (top 1.03% and 1.03%, partition 0.47% and 0.47%) with the top testbench's workload activity over 8,192 cycles, set at the flops and propagated between them; the timer's default activity had read 3.14% and 3.67% | own check (make ir-sum), runs 042 and 041v |
 | ECO 1 size | at most 150 cells added, 500 moved | 80 added, 64 removed, none moved | sign-off frozen check, run 048 |
 | ECO 2 size | at most 150 cells added, 500 moved | 22 added, none moved, on a placed copy of run 044 | sign-off frozen check, run 046 |
-| Port budgets 610, 420, 375 ps and 5 ns | met at sign-off | partition port budgets pass (run 041v); top primitive inputs miss hold at FF by up to 16.5 ps (run 038) | sign-off runs, runs 041v and 038 |
+| Port budgets 610, 420, 375 ps and 5 ns | met at sign-off | partition port budgets pass (run 049); top primitive inputs miss hold at FF by up to 16.5 ps (run 038) | sign-off runs, runs 041v and 038 |
 
 ## Tools
 
@@ -96,8 +99,10 @@ Verilator, Icarus Verilog and Python 3. `make model` needs Debian's `rumur`.
 partition flow through placement with its own checks (no unconstrained
 endpoint, no constraint that matches nothing, legal macros, connected
 supplies), the partition's timing views and the top's synthesis,
-`signoff run --early` on both levels, and the floorplan and scan target check
-with its bad cases. CI runs it through `.ci/run`.
+`signoff run --early` on both levels, the floorplan and scan target check
+with its bad cases, and `exception-paths`, which finds a timed path for each
+set_max_delay through a port in the top's shift SDC and fails on its bad
+case. CI runs it through `.ci/run`.
 
 `make signoff` builds both levels to GDS, runs the sign-off command on each
 level and then the project's own checks, each of which fails on a miss: a
@@ -148,7 +153,11 @@ before its final report.
   run 047 rebuilds it from the committed flow (placed -26.0 ps, tree -28.5
   ps setup and +3.0 ps hold after 1,323 delay cells). Its global route had
   not removed its overflow after 29 extra congestion iterations when it was
-  cut off, and where the overflow lies is not known yet. Neither run has
+  cut off. Run 051 found the overflow in the spine between the first two
+  partition columns, where about 1,900 nets cross, half of them from the
+  super-tile maxima table, which global placement spreads between the
+  early test and the update links; gathering the table into a denser block
+  there tripled the overflow and was not kept. Neither run has
   been routed in detail. Detailed routing of the top took 4 h 47 min on 14
   threads in run 042, of which two single-threaded passes on the strip's
   strap columns took 1 h 46 min; whether the strip move shortens them is
@@ -208,17 +217,28 @@ before its final report.
   is above the hand-off sheet's estimate of 15,000 (storage at the depths
   that the interfaces and credit loops fix, specification section 10.2),
   and the partition's 32,921 above 24,000.
-- ECO 1 (run 048): the first route of the change held every untouched net
-  as a special wire, and the router applies no corner spacing or end-of-line
-  rule against special wires, so sign-off found 59 router violations and 28
-  DRC markers between the new wires and their neighbours. Routes that kept
-  every net, or every net within 10 um of the change, as an ordinary routed
-  net stopped on DRT-1231 (no access point at the SI pins of two merge
-  registers), so the committed script is still the first version.
+- ECO 1: the route of run 048 held every untouched net as a special wire,
+  against which the router applies no corner spacing or end-of-line rule
+  (59 router violations, 28 DRC markers). The script now keeps every net
+  ordinary and reroutes the nets of pins named in DRT-1231 stops, one more
+  per try (run 050). A try takes about an hour on 10 threads, because the
+  router's first pass reads the whole partition and finds 1,118 violations
+  on a database that its own route had left clean. How many tries the
+  partition needs is not known yet.
 - ECO 2 (run 046): the script, the patched bench (which passes, with
   coverage and mutants, on the patched RTL and fails on the frozen RTL) and
   the equivalence and frozen checks on a placed copy of run 044 are done;
   the ECO on the routed frozen top, its GDS and its sign-off wait for that
   top.
+- The top's shift SDC times scan_en against core and against regclk with
+  its 5 ns budget, so each launch also reaches the other clock's registers.
+  Those pairs are bounded at the 10 ns shift period, which breaks the
+  sign-off limit of 0.937 ns on any set_max_delay, taken from the
+  functional core period. A bound of 0.937 ns cannot hold a 5 ns input
+  delay, and false paths there leave the pairs unbounded, which the
+  constrained check fails. The item stands in signoff/pending. The sign-off
+  command also reports these two exceptions as matching no path, although
+  its constrained check passes only with them and sta finds their paths;
+  that row starts with 'tool:', and `make exception-paths` stands in.
 - Misses stand in signoff/pending with their figures. The release is not
   started.
