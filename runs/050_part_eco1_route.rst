@@ -41,7 +41,14 @@ held route took 12 minutes in all.
 -------
 
 The second try, with the line buffer register's D net routed afresh,
-repeated the first try's counts through its second pass. ECO 1 therefore
-has no routed layout on run 049's partition yet, and its timing, DRC and
-sign-off on that partition have not been run. Each further try costs about
-an hour before the pass in which the first try stopped.
+repeated the first try's counts (1,118 and 721) and stopped at the same
+point on the next bit of the same tag::
+
+    [ERROR DRT-1231] Pin u_coarse.u_lines.tag\[1\]\[0\]$_DFFE_PP_/D does not have access point
+
+Both pins belong to the coarse unit's line buffer, which the ECO does not
+touch, so releasing one net a try does not reach the cause, and a third try
+with both nets released was still running when the session's runs ended.
+ECO 1 therefore has no routed layout on run 049's partition, and its
+timing, DRC and sign-off on that partition have not been run. Each try
+costs about an hour before the pass in which the first two stopped.
