@@ -23,10 +23,12 @@ missed hold by up to 6.0 ps at FF, clock slew at TT on 22 pins and signal
 slew on 222 pins. Run 042's layout is of the previous top RTL (commit
 14388f1). The frozen top RTL is placed and through its clock tree (run
 047), and its global route does not clear its overflow: at the spine
-between the first two partition columns about 1,900 nets cross, half of
-them the super-tile maxima's outputs, and the router spills into the
-partitions' edges (run 051). It has not been routed in detail or signed
-off, so the top's pending rows still carry run 042's figures.
+between the first two partition columns about 1,900 nets cross, more than
+half of them from the super-tile maxima table, and the router spills into
+the partitions' edges (run 051). It has not been routed in detail or signed
+off, so the top's pending rows, keyed by the items that failed, still carry
+run 042's figures, and the top's shift constraints with scan_en timed have
+been run only in the early check.
 
 ECO 1 runs as a script on the signed-off partition. On run 041v's
 partition (run 048) it added 80 cells, removed 64 and moved none, was
@@ -38,10 +40,8 @@ routes that net afresh as well and starts again. On run 049's partition
 its first two tries each stopped on such a pin in the router's third pass,
 about an hour in, at two bits of one line buffer tag that the ECO does not
 touch (run 050), so ECO 1 has no routed layout on the signed-off partition
-yet.
-ECO 2 (22 cells) has been tried on placed
-and routed copies of earlier tops (run 046) and waits for the routed frozen
-top.
+yet. ECO 2 (22 cells) has been tried on placed and routed copies of earlier
+tops (run 046) and waits for the routed frozen top.
 
 The RTL of both levels is frozen (specification, section 17): the
 partition at commit 5ec5f41 with its 128.304 x 191.160 um outline, the top
