@@ -73,10 +73,10 @@ ECO1_LOGS    := $(ECO1_WORK)/logs/asap7/hzc_part/base
 ECO1_STEPS    = $(MAKE) --no-print-directory -f $(ECO_FLOW_DIR)/flow.mk part-steps \
                 PART_WORK=$(ECO1_WORK) FLOW_CORES=$(ECO_JOBS)
 
-# The router can stop on DRT-1231 at a pin of an untouched net. The pin that
-# it names is added to a list, whose nets the script routes afresh with the
+# The router can stop on DRT-1231 at a pin of an untouched net. The pins that
+# it names are added to a list, whose nets the script routes afresh with the
 # changed ones, and the script runs again from the signed-off database. A
-# stop for any other reason, or at a pin already listed, ends the step.
+# stop for any other reason, or at pins already listed, ends the step.
 ECO1_RELEASE_PINS := $(ECO1_RESULTS)/eco1_release_pins.txt
 ECO1_ROUTE_TRIES  ?= 8
 
@@ -90,10 +90,11 @@ $(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_BASE)/6_final.odb $(ECO_FLOW_DIR)/eco/eco1_
 	  ECO1_RELEASE_PINS=$(ECO1_RELEASE_PINS) \
 	    $(ECO1_STEPS) STEPS="run RUN_SCRIPT=$(ECO_FLOW_DIR)/eco/eco1_part.tcl RUN_LOG_NAME_STEM=6_eco1" && break; \
 	  cp $(ECO1_LOGS)/6_eco1.log $(ECO1_LOGS)/6_eco1_try$$try.log; \
-	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO1_LOGS)/6_eco1.log | head -n 1); \
-	  if [ -z "$$pin" ] || grep -qxF "$$pin" $(ECO1_RELEASE_PINS); then exit 1; fi; \
-	  echo "eco1: route try $$try stopped at $$pin"; \
-	  echo "$$pin" >> $(ECO1_RELEASE_PINS); \
+	  pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO1_LOGS)/6_eco1.log \
+	          | sort -u | grep -vxF -f $(ECO1_RELEASE_PINS)); \
+	  if [ -z "$$pins" ]; then exit 1; fi; \
+	  echo "eco1: route try $$try stopped at $$pins"; \
+	  echo "$$pins" >> $(ECO1_RELEASE_PINS); \
 	done
 	test -s $@
 

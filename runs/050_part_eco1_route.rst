@@ -47,8 +47,15 @@ point on the next bit of the same tag::
     [ERROR DRT-1231] Pin u_coarse.u_lines.tag\[1\]\[0\]$_DFFE_PP_/D does not have access point
 
 Both pins belong to the coarse unit's line buffer, which the ECO does not
-touch, so releasing one net a try does not reach the cause, and a third try
-with both nets released was still running when the session's runs ended.
+touch. A third try with both nets released stopped in the same pass at two
+more untouched coarse-unit pins::
+
+    [ERROR DRT-1231] Pin u_coarse.reply_pair\[20\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_coarse.reserved\[1\]$_SDFF_PN0_/SE does not have access point
+
+Releasing the named nets one try at a time does not reach the cause. make
+now adds every pin named in a try's log, and a fourth try was still
+running when the session's runs ended.
 ECO 1 therefore has no routed layout on run 049's partition, and its
 timing, DRC and sign-off on that partition have not been run. Each try
 costs about an hour before the pass in which the first two stopped.

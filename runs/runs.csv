@@ -47,5 +47,5 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 044,hzc_top,clock tree,-29.1,,3.0,,,,"run 043's placement with the strips moved to emptier rows; the resizer's hold repair after the tree churned at up to 30 s per pass on scan inputs and primitive capture registers and was replaced by a delay cell at each failing endpoint (1,273 cells); build folder lost before global routing"
 047,hzc_top,clock tree,-28.5,,3.0,,,,"run 044's flow from synthesis on the partitions of run 041v rebuilt: placed -26.0 ps on one endpoint (core reset synchronizer to upd3_credit); tree with 119 feeds, 1,323 hold delay cells, setup -28.5 ps and hold +3.0 ps on placement parasitics"
 049,hzc_part,gds,1.6,0,3.4,0,0,4807,"constraints of commit 660faf2 (SRAM setup and hold checks derated to 55 ps, scan_en timed in shift) from an empty build folder on 12 threads: detailed routing 13,162 to 0 in eight passes (1 h 28 min), 31 threshold swaps; whole sign-off passed every group but record, whose exceptions and timed endpoints moved with the constraints; figures are sign-off setup at SS and hold at FF"
-050,hzc_part,detailed route (ECO 1),,,,,,,"ECO 1 on run 049's partition with every net ordinary and the pin access of the partition's route kept: first pass 1,118 router violations on 10 threads, second 721, stopped in the third on DRT-1231 at u_coarse.u_lines.tag[1][1] D (untouched), and a second try with that net rerouted stopped at tag[1][0] D"
+050,hzc_part,detailed route (ECO 1),,,,,,,"ECO 1 on run 049's partition with every net ordinary and the pin access of the partition's route kept: first pass 1,118 router violations on 10 threads, second 721, stopped in the third on DRT-1231 at u_coarse.u_lines.tag[1][1] D (untouched), a second try with that net rerouted stopped at tag[1][0] D and a third at reply_pair[20] SI and reserved[1] SE"
 051,hzc_top,global route,,,,87038,,,"frozen top through its tree on views of run 049's placed partition (timing not the design's), one global route with three extra iterations: overflow in the spine between the first two partition columns and the partitions' edges beside it, where 1,881 nets cross, 1,049 of them from the super-tile maxima table; a trial gathering the table into a denser block there gave 289,385 and was not kept"

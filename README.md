@@ -37,8 +37,8 @@ at SS, but its route held untouched nets as special wires and left 59
 spacing violations. The script now routes every net as an ordinary net
 and, where the router stops on DRT-1231 at a pin of an untouched net,
 routes that net afresh as well and starts again. On run 049's partition
-its first two tries each stopped on such a pin in the router's third pass,
-about an hour in, at two bits of one line buffer tag that the ECO does not
+its first three tries each stopped on such pins in the router's third
+pass, about an hour in, at coarse-unit registers that the ECO does not
 touch (run 050), so ECO 1 has no routed layout on the signed-off partition
 yet. ECO 2 (22 cells) has been tried on placed and routed copies of earlier
 tops (run 046) and waits for the routed frozen top.
