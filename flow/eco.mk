@@ -73,29 +73,12 @@ ECO1_LOGS    := $(ECO1_WORK)/logs/asap7/hzc_part/base
 ECO1_STEPS    = $(MAKE) --no-print-directory -f $(ECO_FLOW_DIR)/flow.mk part-steps \
                 PART_WORK=$(ECO1_WORK) FLOW_CORES=$(ECO_JOBS)
 
-# The router can stop on DRT-1231 at a pin of an untouched net. The pins that
-# it names are added to a list, whose nets the script routes afresh with the
-# changed ones, and the script runs again from the signed-off database. A
-# stop for any other reason, or at pins already listed, ends the step.
-ECO1_RELEASE_PINS := $(ECO1_RESULTS)/eco1_release_pins.txt
-ECO1_ROUTE_TRIES  ?= 8
-
 $(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_BASE)/6_final.odb $(ECO_FLOW_DIR)/eco/eco1_part.tcl
 	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
 	rm -f $@
-	: > $(ECO1_RELEASE_PINS)
 	cp $(ECO1_BASE)/1_2_yosys.v $(ECO1_BASE)/1_synth.sdc $(ECO1_BASE)/clock_period.txt $(ECO1_RESULTS)/
-	for try in $$(seq $(ECO1_ROUTE_TRIES)); do \
-	  ECO1_START_ODB=$(ECO1_BASE)/6_final.odb ECO1_START_SPEF=$(ECO1_BASE)/6_final.spef \
-	  ECO1_RELEASE_PINS=$(ECO1_RELEASE_PINS) \
-	    $(ECO1_STEPS) STEPS="run RUN_SCRIPT=$(ECO_FLOW_DIR)/eco/eco1_part.tcl RUN_LOG_NAME_STEM=6_eco1" && break; \
-	  cp $(ECO1_LOGS)/6_eco1.log $(ECO1_LOGS)/6_eco1_try$$try.log; \
-	  pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO1_LOGS)/6_eco1.log \
-	          | sort -u | grep -vxF -f $(ECO1_RELEASE_PINS)); \
-	  if [ -z "$$pins" ]; then exit 1; fi; \
-	  echo "eco1: route try $$try stopped at $$pins"; \
-	  echo "$$pins" >> $(ECO1_RELEASE_PINS); \
-	done
+	ECO1_START_ODB=$(ECO1_BASE)/6_final.odb ECO1_START_SPEF=$(ECO1_BASE)/6_final.spef \
+	  $(ECO1_STEPS) STEPS="run RUN_SCRIPT=$(ECO_FLOW_DIR)/eco/eco1_part.tcl RUN_LOG_NAME_STEM=6_eco1"
 	test -s $@
 
 $(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb $(ECO_FLOW_DIR)/common/final_vt_swap.tcl \

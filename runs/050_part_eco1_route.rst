@@ -54,8 +54,9 @@ more untouched coarse-unit pins::
     [ERROR DRT-1231] Pin u_coarse.reserved\[1\]$_SDFF_PN0_/SE does not have access point
 
 Releasing the named nets one try at a time does not reach the cause. make
-now adds every pin named in a try's log, and a fourth try was still
-running when the session's runs ended.
+now adds every pin named in a try's log. A fourth try, with all four nets
+released, repeated the counts of the first two passes and stopped in the
+third on reserved[1] SE again, already on the list, which ended the step.
 ECO 1 therefore has no routed layout on run 049's partition, and its
 timing, DRC and sign-off on that partition have not been run. Each try
 costs about an hour before the pass in which the first two stopped.

@@ -269,39 +269,21 @@ report_worst_slack -min -digits 1
 # ============================================================================
 # Routing
 # ============================================================================
-# Nets whose pins changed lose their wires and get new guides. The router
-# can stop on DRT-1231 at a pin of an untouched net near the change. The
-# make step then lists that pin and runs the script again, and each listed
-# pin's net is routed afresh with the changed nets.
-set released 0
-if {[info exists ::env(ECO1_RELEASE_PINS)] && [file exists $::env(ECO1_RELEASE_PINS)]} {
-  set file [open $::env(ECO1_RELEASE_PINS)]
-  foreach pin_name [split [read $file] "\n"] {
-    if {$pin_name eq ""} continue
-    set separator [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco1: no instance for pin $pin_name"
-    }
-    set iterm [$inst findITerm [string range $pin_name [expr {$separator + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco1: pin $pin_name has no net"
-    }
-    lappend touched_nets [$iterm getNet]
-    incr released
-  }
-  close $file
-  set touched_nets [lsort -unique $touched_nets]
-}
-puts "eco1: $released nets released at pins named by an earlier route"
-
-foreach net $touched_nets {
+# Every signal net loses its wires and keeps its guide, and the changed
+# nets get new guides. Routes that kept the untouched nets' wires stopped on
+# DRT-1231 at unchanged pins near the change (run 050), and those that held
+# them as special wires left corner spacing violations against them (run
+# 048). The supply nets keep their special wires.
+set signal_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr signal_nets
   }
 }
 global_route -end_incremental
-puts "eco1: [llength $touched_nets] nets to route"
+puts "eco1: $signal_nets signal nets to route, [llength $touched_nets] of them changed"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco1_drc.rpt \
                -output_maze $::env(RESULTS_DIR)/6_eco1_maze.log \
