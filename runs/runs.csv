@@ -49,3 +49,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 049,hzc_part,gds,1.6,0,3.4,0,0,4807,"constraints of commit 660faf2 (SRAM setup and hold checks derated to 55 ps, scan_en timed in shift) from an empty build folder on 12 threads: detailed routing 13,162 to 0 in eight passes (1 h 28 min), 31 threshold swaps; whole sign-off passed every group but record, whose exceptions and timed endpoints moved with the constraints; figures are sign-off setup at SS and hold at FF"
 050,hzc_part,detailed route (ECO 1),,,,,,,"ECO 1 on run 049's partition with every net ordinary and the pin access of the partition's route kept: first pass 1,118 router violations on 10 threads, second 721, stopped in the third on DRT-1231 at u_coarse.u_lines.tag[1][1] D (untouched), a second try with that net rerouted stopped at tag[1][0] D and a third at reply_pair[20] SI and reserved[1] SE"
 051,hzc_top,global route,,,,87038,,,"frozen top through its tree on views of run 049's placed partition (timing not the design's), one global route with three extra iterations: overflow in the spine between the first two partition columns and the partitions' edges beside it, where 1,881 nets cross, 1,049 of them from the super-tile maxima table; a trial gathering the table into a denser block there gave 289,385 and was not kept"
+053,hzc_part,gds (ECO 1),3.9,0,0.6,0,0,4810,"ECO 1 on run 049's partition with every signal net's wires destroyed and its guide kept: routed from 12,895 violations to none in eight passes (1 h 36 min, 10 threads), 11 threshold swaps; SIGNOFF PASS hzc_part_eco1 (29 passed), 80 cells added, 64 removed, none moved; port-register skew 44.1 ps (run 049: 24.3)"
