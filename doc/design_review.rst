@@ -10,7 +10,10 @@ The plan (Chertan-HZC architecture) was reviewed before any design work by
 reviewers who had no part in it. They worked concrete cases through it and
 showed nine faults (R1 to R9). A second reading of the plan's reset and
 ordering rules, made while the interfaces were fixed, showed three more (S1 to
-S3). The plan was fixed for all twelve and no requirement was eased. The table
+S3). The plan was fixed for all twelve and no requirement was eased. A later
+change of the top's outline, which widened the west end zone and the spine
+and placed the maxima table and the early test there, was reviewed the same
+way and showed two more (T1 and T2). The table
 below keeps each failing case, its fix and the test or run that covers it. A
 row stays open until that test exists and passes, and is partial while only
 some of its tests pass. The counterexamples of the pipeline model are
@@ -182,3 +185,26 @@ directed cases of the partition testbench, and all of them pass.
        and the partition testbench's throughput run with updates, which
        passes
      - closed
+   * - T1
+     - The maxima table stands in the west zone (x below 45 um) and the
+       refresh engine at the spine's centre (x about 400 um). The refresh
+       value reaches the farthest entry over about 455 um, then a select,
+       a 16-bit compare and the entry's write select with 68 loads a bit,
+       656 to 907 ps at SS against 937 ps less setup and uncertainty.
+     - medium
+     - None in the outline. The path is repaired with the rest in the
+       flow's placement, tree and global-route repairs.
+     - placed slack +3.7 ps from refresh_max to the maxima (run 052),
+       and the routed top's sign-off, which has not run
+     - open
+   * - T2
+     - The move keeps each axis's order by rank, which spreads the cells
+       evenly along each axis but not over the box. On run 051's positions
+       bins of 5 x 6 um reached 109% near the box's west edge, beside the
+       primitive capture flops.
+     - low
+     - None. The legalizer spreads the cells, with up to 2,000 sites of
+       displacement allowed.
+     - global route after placement, 1,534 overflow, none inside the box
+       (run 052), and the routed top, which has not been built
+     - open

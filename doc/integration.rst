@@ -11,7 +11,7 @@ Chertan-HZC integration notes
 
 Chertan-HZC is delivered as the hard block hzc_top, which contains eight
 copies of the hardened partition hzc_part and 40 SRAM macros. It has one
-supply domain. Its die of 596.754 x 424.710 um is derived in Chertan-HZC
+supply domain. Its die of 616.626 x 429.300 um is derived in Chertan-HZC
 specification, section 10.2, and its ports and their rules are specified in
 Chertan-HZC interface. The partition die is 128.304 x 191.160 um.
 

@@ -873,25 +873,44 @@ grid common to the sites and the M5 tracks of the partition pins.
    * - Item
      - Size
    * - width
-     - 2 x 1.08 + 25.272 (west zone) + 4 x 128.304 + 3 x 10.368 (channels)
-       + 25.002 (east zone) = 596.754 um
+     - 2 x 1.08 + 45.144 (west zone) + 4 x 128.304 + 3 x 10.368 (channels)
+       + 25.002 (east zone) = 616.626 um
    * - height
-     - 2 x 1.08 + 2 x 191.160 + 40.230 (spine) = 424.710 um
+     - 2 x 1.08 + 2 x 191.160 + 44.820 (spine) = 429.300 um
    * - aspect
-     - 596.754 / 424.710 = 1.41
+     - 616.626 / 429.300 = 1.44
 
 The west end zone holds the primitive capture, the early test, the super-tile
 maxima, the walker and the request fan-out. The east end zone holds the
 collector and the output stage. The update router, the refresh engine and the
-register file sit at the centre of the spine. The event counts and the
-register file are tied to the rest only by a few wires, and global placement
-spreads them over the empty corners of the end zones. They are therefore
-moved after global placement, with the logic that only they use, into one
-strip each near the spine's centre, a quarter of the spine high (10.1 um) at
-20% density and side by side along it (run 036). Square blocks at 30%
-density took 62% of the spine's height at one column, and global routing
-kept about 200 overflow on M6 there (run 034). The channels are 10.368 um
-wide and hold repeaters only. The update links reach the spine through the
+register file sit at the centre of the spine.
+
+The maxima table and the early test are placed as one block in the west end
+zone. The table's four 64:1 read selects tap all 1,024 stored bits, and the
+early test compares every maximum with the far-eye bound, so these wires stay
+inside the block, and only the raise words of the four links and the refresh
+engine's about 100 lines cross the spine to reach it. Global placement had
+spread the table along the spine between the early test and the update
+links, where its 1,024 maxima and 256 link hit lines ran beside the partition
+requests, and global routing overflowed by 87,038 between the first two
+partition columns (run 051). After global placement the table's flops, the
+logic that only they use and the early test's logic up to its flops are
+therefore moved into a box that fills the zone's width, centred on the spine,
+at 40% density (41.9 x 113.1 um for 12,600 cells, run 052). The cells keep
+their order from global placement, with the spine's length turned into the
+box's height. The zone is 45 um wide for this block. In a 25 um zone the box
+was 230 um high, and the vertical wires inside it overflowed (run 052). The
+spine is 44.820 um high.
+
+The event counts and the register file are tied to the rest only by a few
+wires, and global placement spreads them over the empty corners of the end
+zones. They are therefore moved after global placement, with the logic that
+only they use, into one strip each near the spine's centre, a quarter of the
+spine high at 20% density and side by side along it (run 036). Square
+blocks at 30% density took 62% of the spine's height at one column, and
+global routing kept about 200 overflow on M6 there (run 034).
+
+The channels are 10.368 um wide and hold repeaters only. The update links reach the spine through the
 south ends of the three channels of the south row, and the register port
 through the north end of the centre channel. Their capture and output
 registers stand at the spine end of the channel with the rest of the logic.
@@ -974,10 +993,13 @@ were rebuilt with one compare per link instead (section 5.2), which took
 The spine is sized by the wires that cross it. Just west of the centre, a
 section carries the responses of the four western partitions (4 x 70), the
 requests of the four eastern ones (4 x 57, counting one bus per partition),
-the updates and reports of the western partitions (4 x 72) and two update
-links (2 x 50), about 900 wires in all. A 40 um spine has 2,569 horizontal
-tracks on M2, M4 and M6, so the section uses about 35% of them. Global
-routing ends with no overflow, at 19.7% of M6 and 25.0% of M4 (run 036).
+the updates and reports of the western partitions (4 x 72), two update
+links (2 x 50) and the raise and refresh lines of the maxima table (about
+100), about 1,000 wires in all. A 44.820 um spine has 2,878 horizontal
+tracks on M2, M4 and M6 (1,245, 933 and 700), so the section uses about 35%
+of them. The spine was 40.230 um high (2,569 tracks) while the maxima table
+stood in it, and 1,881 wires crossed that section (run 051). It was raised
+by 17 rows with the west zone, to keep the die near 1.4:1.
 
 The top routes signals on M1 to M7 and power on M8 and M9. Its placed area
 and utilization are to be measured.
@@ -1443,8 +1465,10 @@ aims at.
 17 RTL freeze
 =============
 
-Both levels' RTL is frozen. The outlines that the freeze fixes are listed
-below.
+Both levels' RTL is frozen. The outlines that the ECOs keep are listed
+below. The top's outline was widened after the freeze and before the first
+layout of its frozen RTL, with the RTL, the pin order and the pin edges
+unchanged (section 10.2, run 052).
 
 .. list-table::
    :header-rows: 1
@@ -1460,8 +1484,8 @@ below.
      - 126.144 x 189.000 um
    * - hzc_top
      - 47f49ea
-     - 596.754 x 424.710 um (section 10.2)
-     - 594.594 x 422.550 um
+     - 616.626 x 429.300 um (section 10.2)
+     - 614.466 x 427.140 um
 
 The partition's routed layout passes every sign-off group with its frozen
 RTL (run 041v). The top's last RTL change gave each group of result bits

@@ -87,6 +87,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb \
                             $(TOP_MK_DIR)/hzc_top/scan_enable_tree.tcl \
                             $(TOP_MK_DIR)/hzc_top/scan_stitch.tcl \
                             $(TOP_MK_DIR)/hzc_top/move_off_partitions.tcl \
+                            $(TOP_MK_DIR)/hzc_top/maxima_table.tcl \
                             $(TOP_MK_DIR)/hzc_top/gather_logic.tcl \
                             $(TOP_PROJECT)/flow/common/check_placed.tcl \
                             $(TOP_PROJECT)/flow/common/repair_timing.tcl

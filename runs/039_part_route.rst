@@ -42,7 +42,7 @@ repair on its parasitics left setup at +15.3 ps and hold at -5.7 ps after the
 port hold step. Detailed routing on 6 threads went from 12,500 violations
 after the first pass to 2,417 after the second.
 The route ended with no violation after seven passes in 2 h 6 min. Fill,
-the final report and the GDS followed (runs/hzc_part_final.png).
+the final report and the GDS followed.
 
 Sign-off. The whole run (signoff run signoff/hzc_part.toml --record) passes
 26 groups, gate-level simulation, DRC, LVS and IR included::

@@ -83,4 +83,6 @@ The run was repeated with --record, which writes runs/signoff.csv.
 
 Figures through the SRAMs rest on their typical-only views and are
 estimates. The partition's views for the top were written from this
-database, one corner per session.
+database, one corner per session. The
+partition's picture (runs/hzc_part_final.png) was drawn from it by make
+part-final-report.

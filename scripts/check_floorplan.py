@@ -34,8 +34,9 @@ TARGETS = {
                               ("res_*", "E"), ("upd*", "S"), ("reg_*", "N")],
         "macro_keepout_um":  1.0,
         "channel_max_um":    12.0,
-        "spine_um":          (40.0, 5.0),
-        "end_zone_um":       (25.0, 5.0),
+        "spine_um":          (45.0, 5.0),
+        "west_zone_um":      (45.0, 5.0),
+        "east_zone_um":      (25.0, 5.0),
         "north_row":         ["u_part0", "u_part1", "u_part2", "u_part3"],
         "south_row":         ["u_part4", "u_part5", "u_part6", "u_part7"],
         "scan_chains":       17,
@@ -734,8 +735,8 @@ def check_top_macros(report, design, masters, target):
         problems.append(f"spine {spine:.3f} um, wants {spine_target} +- {spine_tolerance}")
     west_zone = min(box.x0 for box in boxes.values()) - core.x0
     east_zone = core.x1 - max(box.x1 for box in boxes.values())
-    zone_target, zone_tolerance = target["end_zone_um"]
     for side, zone in (("west", west_zone), ("east", east_zone)):
+        zone_target, zone_tolerance = target[f"{side}_zone_um"]
         if abs(zone - zone_target) > zone_tolerance:
             problems.append(f"{side} end zone {zone:.3f} um, wants {zone_target} "
                             f"+- {zone_tolerance}")

@@ -57,13 +57,15 @@ export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(PART_VIEWS)/hzc_part_fast.lib
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Partitions of 128.304 x 191.160 um: end zones of 25.272 and 25.002 um,
-# channels of 10.368 um and a spine of 40.230 um. The partition origins lie
-# on a 0.432 um grid, common to the sites and the M5 tracks that carry the
+# Partitions of 128.304 x 191.160 um: a west end zone of 45.144 um, an east
+# end zone of 25.002 um, channels of 10.368 um and a spine of 44.820 um. The
+# west zone holds the super-tile maxima table and the early test beside the
+# primitive capture (maxima_table.tcl). The partition origins lie on a
+# 0.432 um grid, common to the sites and the M5 tracks that carry the
 # partition pins. macro_place.tcl stops if a new partition size breaks
 # these targets.
-export DIE_AREA             = 0 0 596.754 424.710
-export CORE_AREA            = 1.080 1.080 595.674 423.630
+export DIE_AREA             = 0 0 616.626 429.300
+export CORE_AREA            = 1.080 1.080 615.546 428.220
 export MAX_ROUTING_LAYER    = M7
 export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/macro_place.tcl
 export MACRO_PLACE_HALO     = 1.08 2.16

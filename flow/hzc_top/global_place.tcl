@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(TOP_FLOW)/move_off_partitions.tcl
+source $::env(TOP_FLOW)/maxima_table.tcl
 source $::env(TOP_FLOW)/gather_logic.tcl
 source $::env(TOP_FLOW)/pull_outliers.tcl
 source $::env(TOP_FLOW)/scan_enable_tree.tcl

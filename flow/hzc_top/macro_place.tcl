@@ -32,14 +32,15 @@ set height [ord::dbu_to_microns [$master getHeight]]
 # Partition origins on the 0.432 um grid shared by sites (0.054) and M5
 # tracks (0.048), so that every partition pin lands on a top-level track.
 set grid       0.432
-set west_x     [expr {ceil(($core_left + 25.0) / $grid) * $grid}]
+set west_x     [expr {ceil(($core_left + 45.0) / $grid) * $grid}]
 set pitch      [expr {ceil(($width + 10.0) / $grid) * $grid}]
 set channel    [expr {$pitch - $width}]
+set west_zone  [expr {$west_x - $core_left}]
 set east_zone  [expr {$core_right - ($west_x + 3 * $pitch + $width)}]
 set spine      [expr {$core_top - $core_bottom - 2 * $height}]
-if {$channel > 12.0 || $east_zone < 20.0 || $east_zone > 30.0 || abs($spine - 40.0) > 5.0} {
-  utl::error FLW 961 [format "Partition %.3f x %.3f um leaves channels of %.3f, an east zone of %.3f and a spine of %.3f um: resize DIE_AREA and CORE_AREA." \
-    $width $height $channel $east_zone $spine]
+if {$channel > 12.0 || abs($west_zone - 45.0) > 5.0 || abs($east_zone - 25.0) > 5.0 || abs($spine - 45.0) > 5.0} {
+  utl::error FLW 961 [format "Partition %.3f x %.3f um leaves channels of %.3f, end zones of %.3f and %.3f and a spine of %.3f um: resize DIE_AREA and CORE_AREA." \
+    $width $height $channel $west_zone $east_zone $spine]
 }
 
 # ----------------------------------------------------------------------------
@@ -75,4 +76,4 @@ foreach row {{u_part0 u_part1 u_part2 u_part3} {u_part4 u_part5 u_part6 u_part7}
 }
 
 utl::info FLW 962 [format "Partitions: west zone %.3f um, channels %.3f um, east zone %.3f um, spine %.3f um." \
-  [expr {$west_x - $core_left}] $channel $east_zone $spine]
+  $west_zone $channel $east_zone $spine]

@@ -3,21 +3,21 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN hzc_top ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 612306 438750 ) ;
-ROW ROW_0 asap7sc7p5t 1080 203310 N DO 11299 BY 1 STEP 54 0 ;
-ROW ROW_1 asap7sc7p5t 1080 203580 FS DO 11299 BY 1 STEP 54 0 ;
-ROW ROW_2 asap7sc7p5t 1080 203850 N DO 11299 BY 1 STEP 54 0 ;
-ROW ROW_3 asap7sc7p5t 1080 204120 FS DO 11299 BY 1 STEP 54 0 ;
-ROW ROW_4 asap7sc7p5t 159624 239490 N DO 152 BY 1 STEP 54 0 ;
+DIEAREA ( 0 0 ) ( 632178 438750 ) ;
+ROW ROW_0 asap7sc7p5t 1080 203310 N DO 11667 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 1080 203580 FS DO 11667 BY 1 STEP 54 0 ;
+ROW ROW_2 asap7sc7p5t 1080 203850 N DO 11667 BY 1 STEP 54 0 ;
+ROW ROW_3 asap7sc7p5t 1080 204120 FS DO 11667 BY 1 STEP 54 0 ;
+ROW ROW_4 asap7sc7p5t 179496 239490 N DO 152 BY 1 STEP 54 0 ;
 COMPONENTS 28 ;
-    - u_part0 hzc_part + FIXED ( 26352 239382 ) N ;
-    - u_part4 hzc_part + FIXED ( 26352 1080 ) FS ;
-    - u_part1 hzc_part + FIXED ( 168912 239382 ) N ;
-    - u_part5 hzc_part + FIXED ( 168912 1080 ) FS ;
-    - u_part2 hzc_part + FIXED ( 311472 239382 ) N ;
-    - u_part6 hzc_part + FIXED ( 311472 1080 ) FS ;
-    - u_part3 hzc_part + FIXED ( 454032 239382 ) N ;
-    - u_part7 hzc_part + FIXED ( 454032 1080 ) FS ;
+    - u_part0 hzc_part + FIXED ( 46224 239382 ) N ;
+    - u_part4 hzc_part + FIXED ( 46224 1080 ) FS ;
+    - u_part1 hzc_part + FIXED ( 188784 239382 ) N ;
+    - u_part5 hzc_part + FIXED ( 188784 1080 ) FS ;
+    - u_part2 hzc_part + FIXED ( 331344 239382 ) N ;
+    - u_part6 hzc_part + FIXED ( 331344 1080 ) FS ;
+    - u_part3 hzc_part + FIXED ( 473904 239382 ) N ;
+    - u_part7 hzc_part + FIXED ( 473904 1080 ) FS ;
     - scan_flop_0 SDFHx1_ASAP7_75t_R + PLACED ( 10800 203310 ) N ;
     - scan_flop_1 SDFHx1_ASAP7_75t_R + PLACED ( 12420 203310 ) N ;
     - scan_flop_2 SDFHx1_ASAP7_75t_R + PLACED ( 14040 203310 ) N ;
@@ -28,16 +28,16 @@ COMPONENTS 28 ;
     - scan_flop_7 SDFHx1_ASAP7_75t_R + PLACED ( 22140 203310 ) N ;
     - scan_flop_8 SDFHx1_ASAP7_75t_R + PLACED ( 23760 203310 ) N ;
     - scan_flop_9 SDFHx1_ASAP7_75t_R + PLACED ( 25380 203310 ) N ;
-    - scan_flop_10 SDFHx1_ASAP7_75t_R + PLACED ( 27000 203310 ) N ;
-    - scan_flop_11 SDFHx1_ASAP7_75t_R + PLACED ( 28620 203310 ) N ;
-    - scan_flop_12 SDFHx1_ASAP7_75t_R + PLACED ( 30240 203310 ) N ;
-    - scan_flop_13 SDFHx1_ASAP7_75t_R + PLACED ( 31860 203310 ) N ;
-    - scan_flop_14 SDFHx1_ASAP7_75t_R + PLACED ( 33480 203310 ) N ;
-    - scan_flop_15 SDFHx1_ASAP7_75t_R + PLACED ( 35100 203310 ) N ;
-    - scan_flop_16 SDFHx1_ASAP7_75t_R + PLACED ( 36720 203310 ) N ;
+    - scan_flop_10 SDFHx1_ASAP7_75t_R + PLACED ( 46872 203310 ) N ;
+    - scan_flop_11 SDFHx1_ASAP7_75t_R + PLACED ( 48492 203310 ) N ;
+    - scan_flop_12 SDFHx1_ASAP7_75t_R + PLACED ( 50112 203310 ) N ;
+    - scan_flop_13 SDFHx1_ASAP7_75t_R + PLACED ( 51732 203310 ) N ;
+    - scan_flop_14 SDFHx1_ASAP7_75t_R + PLACED ( 53352 203310 ) N ;
+    - scan_flop_15 SDFHx1_ASAP7_75t_R + PLACED ( 54972 203310 ) N ;
+    - scan_flop_16 SDFHx1_ASAP7_75t_R + PLACED ( 56592 203310 ) N ;
     - tap_0 TAPCELL_ASAP7_75t_R + FIXED ( 1080 203310 ) N ;
-    - repeater_0 BUFx2_ASAP7_75t_R + PLACED ( 162000 239490 ) N ;
-    - gate_0 NAND2xp5_ASAP7_75t_R + PLACED ( 300000 203580 ) FS ;
+    - repeater_0 BUFx2_ASAP7_75t_R + PLACED ( 181872 239490 ) N ;
+    - gate_0 NAND2xp5_ASAP7_75t_R + PLACED ( 319872 203580 ) FS ;
 END COMPONENTS
 PINS 43 ;
     - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL
@@ -195,15 +195,15 @@ PINS 43 ;
     - res_valid + NET res_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -144 -12 ) ( 0 12 )
-        + FIXED ( 612306 219372 ) N ;
+        + FIXED ( 632178 219372 ) N ;
     - upd0_valid + NET upd0_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 0 ) ( 12 144 )
-        + FIXED ( 163692 0 ) N ;
+        + FIXED ( 183564 0 ) N ;
     - reg_req + NET reg_req + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M8 ( -20 -144 ) ( 20 0 )
-        + FIXED ( 306252 438750 ) N ;
+        + FIXED ( 326124 438750 ) N ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
         + LAYER M9 ( -800 -217000 ) ( 800 217000 )
@@ -214,24 +214,24 @@ PINS 43 ;
         + FIXED ( 16000 219375 ) N ;
 END PINS
 BLOCKAGES 6 ;
-    - PLACEMENT + SOFT RECT ( 158544 1080 ) ( 168912 199368 ) ;
-    - PLACEMENT + SOFT RECT ( 301104 1080 ) ( 311472 199368 ) ;
-    - PLACEMENT + SOFT RECT ( 443664 1080 ) ( 454032 199368 ) ;
-    - PLACEMENT + SOFT RECT ( 158544 239382 ) ( 168912 437670 ) ;
-    - PLACEMENT + SOFT RECT ( 301104 239382 ) ( 311472 437670 ) ;
-    - PLACEMENT + SOFT RECT ( 443664 239382 ) ( 454032 437670 ) ;
+    - PLACEMENT + SOFT RECT ( 178416 1080 ) ( 188784 199368 ) ;
+    - PLACEMENT + SOFT RECT ( 320976 1080 ) ( 331344 199368 ) ;
+    - PLACEMENT + SOFT RECT ( 463536 1080 ) ( 473904 199368 ) ;
+    - PLACEMENT + SOFT RECT ( 178416 239382 ) ( 188784 437670 ) ;
+    - PLACEMENT + SOFT RECT ( 320976 239382 ) ( 331344 437670 ) ;
+    - PLACEMENT + SOFT RECT ( 463536 239382 ) ( 473904 437670 ) ;
 END BLOCKAGES
 SPECIALNETS 2 ;
     - VDD ( PIN VDD ) ( * VDD ) + USE POWER
-      + ROUTED M1 18 + SHAPE STRIPE ( 1080 203310 ) ( 611226 203310 )
+      + ROUTED M1 18 + SHAPE STRIPE ( 1080 203310 ) ( 631098 203310 )
       NEW M7 288 + SHAPE STRIPE ( 3000 1080 ) ( 3000 437670 )
-      NEW M8 1600 + SHAPE STRIPE ( 1080 5000 ) ( 611226 5000 )
+      NEW M8 1600 + SHAPE STRIPE ( 1080 5000 ) ( 631098 5000 )
       NEW M9 1600 + SHAPE STRIPE ( 6000 1080 ) ( 6000 437670 )
       ;
     - VSS ( PIN VSS ) ( * VSS ) + USE GROUND
-      + ROUTED M1 18 + SHAPE STRIPE ( 1080 203580 ) ( 611226 203580 )
+      + ROUTED M1 18 + SHAPE STRIPE ( 1080 203580 ) ( 631098 203580 )
       NEW M7 288 + SHAPE STRIPE ( 8400 1080 ) ( 8400 437670 )
-      NEW M8 1600 + SHAPE STRIPE ( 1080 15000 ) ( 611226 15000 )
+      NEW M8 1600 + SHAPE STRIPE ( 1080 15000 ) ( 631098 15000 )
       NEW M9 1600 + SHAPE STRIPE ( 16000 1080 ) ( 16000 437670 )
       ;
 END SPECIALNETS

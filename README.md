@@ -45,7 +45,8 @@ tops (run 046) and waits for the routed frozen top.
 
 The RTL of both levels is frozen (specification, section 17): the
 partition at commit 5ec5f41 with its 128.304 x 191.160 um outline, the top
-at commit 47f49ea with its 596.754 x 424.710 um outline.
+at commit 47f49ea. The top's outline, 616.626 x 429.300 um, was widened
+after the freeze and before the first layout of its frozen RTL (run 052).
 
 ## Targets and measured results
 
@@ -79,7 +80,7 @@ typical-only views and are estimates.
 | Top size after synthesis | at most 45,000 logic cells (buffers and ties aside) | 39,969 (was 47,048 in runs up to 042) | Yosys statistics, commit 47f49ea |
 | Partition utilization at floorplan | 46% | 45.9% (45.7% after placement) | floorplan check, run 032 |
 | Partition outline | 1.5:1 | 128.304 x 191.160 um die (runs up to 031: 123.984 x 184.950 um) | specification, section 10.1 |
-| Top outline | about 1.4:1, channels at most 12 um | 596.754 x 424.710 um die (1.41), 10.4 um channels | specification, section 10.2 |
+| Top outline | about 1.4:1, channels at most 12 um | 616.626 x 429.300 um die (1.44), 10.4 um channels (runs up to 051: 596.754 x 424.710 um) | specification, section 10.2 |
 | SLVT share | at most 32% of cells | 9.1% (partition, placed), 9.3% (top, placed, run 024) | own check |
 | ECO 1 reserve | at least 150 ps at SS | +204.3 ps on the worst field's write select with the ECO gate; bank read and loop at least +365.7 ps through the compare (run 039: -107.1 ps) | make eco1-reserve, run 041 |
 | Static IR drop, partition plus top | at most 3% | 1.50% VDD, 1.51% VSS (top 1.03% and 1.03%, partition 0.47% and 0.47%) with the top testbench's workload activity over 8,192 cycles, set at the flops and propagated between them; the timer's default activity had read 3.14% and 3.67% | own check (make ir-sum), runs 042 and 041v |
