@@ -93,17 +93,65 @@ before legalization, so the detour is the repair's. The table's own paths
 met on placement estimates with little margin: link hit to maxima +1.3 ps,
 refresh_max to maxima +3.7 ps, raise tile to link hit +1.9 ps.
 
-3 Review
+3 Tree and global route
+-----------------------
+
+The tree (make top-cts, 8 threads, 37 min) hung the partition pins on 138
+feeds at a pin target of 368.8 ps against a flop mean of 596.1 ps, and
+its repair left setup at -54.3 ps and hold at -57.8 ps after 912 delay
+cells, with 23 endpoints whose hold had no setup room.
+
+The first try of make top-grt stopped after its first global route, in
+the clock leaf split, on insert_buffer::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+The split had never run on a netlist that the clock-driver sizing just
+before it had changed, while the parasitics came from the first route's
+SPEF. The split now works on placement estimates
+(flow/hzc_top/global_route_repair.tcl), and the second try ran through.
+Both global routes ended with no overflow after their extra iterations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - First route
+     - Second route
+   * - overflow
+     - 0 (20 min 35 s)
+     - 0 (17 min 4 s)
+   * - setup at SS on estimates
+     - -38.0 ps
+     - -9.3 ps (TNS -41.4 ps)
+   * - hold on estimates
+     - -20.2 ps
+     - -30.0 ps
+   * - M2 and M4 usage
+     -
+     - 22.8% and 22.2%
+
+Between them the repair upsized one clock driver, split one register
+clock leaf net with two buffers, added 393 slew buffers and 17 setup
+buffers, resized 1,245 cells (974 of them to another threshold flavour) and
+mended hold with 7,070 delay cells at the 18 ps margin, 34 endpoints
+having no setup room for them. 37 pins remain over the slew limit.
+
+4 Review
 --------
 
 The outline and the move were reviewed against the requirements and the
 specification by a reviewer with no part in them (specification, section
-10.2, and the design review's row T1). Its findings are kept there.
+10.2, and the design review's rows T1 and T2). Its findings are kept
+there.
 
-4 Not done
+5 Not done
 ----------
 
-Clock tree, global routing after repair and detailed routing of this
-placement are open (see runs.csv). The rank map keeps each axis uniform
-but not both at once, and a test of it on run 051's positions gave local
-densities up to 109% in bins of 5 x 6 um, which the legalizer spreads.
+Detailed routing of this database was started on 14 threads (see
+runs.csv for how far it went). The 7,070 hold delay cells are nearly eight
+times what the tree step needed and have not been traced to their endpoints.
+The rank map keeps each axis uniform but not both at once, and a test of
+it on run 051's positions gave local densities up to 109% in bins of 5 x 6
+um, which the legalizer spreads.

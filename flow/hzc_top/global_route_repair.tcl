@@ -97,6 +97,11 @@ foreach pin [all_registers -clock_pins] {
   if {$slew <= $::env(GRT_CLOCK_SLEW_SLOW_PS)} continue
   dict set split_nets [get_full_name [get_nets -of_objects $pin]] 1
 }
+
+# insert_buffer stops on parasitics read from a SPEF once sizing has
+# changed the netlist (EST-0104, run 052), so the split works on placement
+# estimates.
+estimate_parasitics -placement
 set block      [ord::get_db_block]
 set group_dbu  [ord::microns_to_dbu 30.0]
 set near_dbu   [ord::microns_to_dbu 20.0]

@@ -12,36 +12,30 @@ banks and one 128x64 coarse store, and is placed eight times.
 
 ![Routed top with its eight partitions, run 042](runs/hzc_top_final.png)
 
-The design is **not signed off**: the partition is, the top and the two
-ECOs are not. The partition's SDCs derate the SRAMs' setup and hold checks
+The design is **not signed off**: the partition and ECO 1 are, the top and
+ECO 2 are not. The partition's SDCs derate the SRAMs' setup and hold checks
 to 55 ps and time scan_en in shift (commit 660faf2). Rebuilt with them from
 an empty build folder and routed with no violation, the partition gives
 `SIGNOFF PASS hzc_part` with +1.6 ps setup at SS and +3.4 ps hold at FF
-(run 049). The top (picture above) was routed to GDS with earlier
-partitions in run 042, whose sign-off run met setup at every corner and
-missed hold by up to 6.0 ps at FF, clock slew at TT on 22 pins and signal
-slew on 222 pins. Run 042's layout is of the previous top RTL (commit
-14388f1). The frozen top RTL is placed and through its clock tree (run
-047), and its global route does not clear its overflow: at the spine
-between the first two partition columns about 1,900 nets cross, more than
-half of them from the super-tile maxima table, and the router spills into
-the partitions' edges (run 051). It has not been routed in detail or signed
-off, so the top's pending rows, keyed by the items that failed, still carry
-run 042's figures, and the top's shift constraints with scan_en timed have
-been run only in the early check.
+(run 049). ECO 1 runs as a script on that routed partition, adds 80 cells,
+removes 64, moves none and routes every signal net again from its guide,
+with no violation, and gives `SIGNOFF PASS hzc_part_eco1` with +3.9 ps
+setup and +0.6 ps hold (run 053).
 
-ECO 1 runs as a script on the signed-off partition. On run 041v's
-partition (run 048) it added 80 cells, removed 64 and moved none, was
-proved equivalent to the patched RTL and kept its paths at +212.8 ps setup
-at SS, but its route held untouched nets as special wires and left 59
-spacing violations. The script now routes every net as an ordinary net
-and, where the router stops on DRT-1231 at a pin of an untouched net,
-routes that net afresh as well and starts again. On run 049's partition
-its first three tries each stopped on such pins in the router's third
-pass, about an hour in, at coarse-unit registers that the ECO does not
-touch (run 050), so ECO 1 has no routed layout on the signed-off partition
-yet. ECO 2 (22 cells) has been tried on placed and routed copies of earlier
-tops (run 046) and waits for the routed frozen top.
+The top (picture above) was routed to GDS with earlier partitions in run
+042, whose sign-off run met setup at every corner and missed hold by up to
+6.0 ps at FF, clock slew at TT on 22 pins and signal slew on 222 pins. Run
+042's layout is of the previous top RTL (commit 14388f1). The frozen top
+RTL overflowed at global routing in the spine, where the super-tile maxima
+table's wires ran beside the partition requests (run 051). The table and
+the early test now stand in a wider west end zone, and the frozen top is
+placed, through its tree and routed globally twice with no overflow, at
+-9.3 ps setup and -30.0 ps hold on the router's estimates (run 052). It
+has not been routed in detail or signed off, so the top's pending rows,
+keyed by the items that failed, still carry run 042's figures, and the
+top's shift constraints with scan_en timed have been run only in the early
+check. ECO 2 (22 cells) has been tried on placed and routed copies of
+earlier tops (run 046) and waits for the routed frozen top.
 
 The RTL of both levels is frozen (specification, section 17): the
 partition at commit 5ec5f41 with its 128.304 x 191.160 um outline, the top
@@ -84,7 +78,7 @@ typical-only views and are estimates.
 | SLVT share | at most 32% of cells | 9.1% (partition, placed), 9.3% (top, placed, run 024) | own check |
 | ECO 1 reserve | at least 150 ps at SS | +204.3 ps on the worst field's write select with the ECO gate; bank read and loop at least +365.7 ps through the compare (run 039: -107.1 ps) | make eco1-reserve, run 041 |
 | Static IR drop, partition plus top | at most 3% | 1.50% VDD, 1.51% VSS (top 1.03% and 1.03%, partition 0.47% and 0.47%) with the top testbench's workload activity over 8,192 cycles, set at the flops and propagated between them; the timer's default activity had read 3.14% and 3.67% | own check (make ir-sum), runs 042 and 041v |
-| ECO 1 size | at most 150 cells added, 500 moved | 80 added, 64 removed, none moved | sign-off frozen check, run 048 |
+| ECO 1 size | at most 150 cells added, 500 moved | 80 added, 64 removed, none moved | sign-off frozen check, run 053 |
 | ECO 2 size | at most 150 cells added, 500 moved | 22 added, none moved, on a placed copy of run 044 | sign-off frozen check, run 046 |
 | Port budgets 610, 420, 375 ps and 5 ns | met at sign-off | partition port budgets pass (run 049); top primitive inputs miss hold at FF by up to 16.5 ps (run 038) | sign-off runs, runs 041v and 038 |
 
@@ -158,13 +152,14 @@ before its final report.
   not removed its overflow after 29 extra congestion iterations when it was
   cut off. Run 051 found the overflow in the spine between the first two
   partition columns, where about 1,900 nets cross, half of them from the
-  super-tile maxima table, which global placement spreads between the
-  early test and the update links; gathering the table into a denser block
-  there tripled the overflow and was not kept. Neither run has
-  been routed in detail. Detailed routing of the top took 4 h 47 min on 14
-  threads in run 042, of which two single-threaded passes on the strip's
-  strap columns took 1 h 46 min; whether the strip move shortens them is
-  not known yet.
+  super-tile maxima table. Run 052 moves the table and the early test
+  into a box in a west end zone widened to 45 um, with the spine at 45 um
+  (die 616.626 x 429.300 um): global routing then ends with no overflow
+  twice, at -9.3 ps setup and -30.0 ps hold on its estimates after 7,070
+  hold delay cells, whose number has not been explained, and 37 slew
+  pins. Its detailed route had not finished when the session's runs
+  ended (runs.csv). Detailed routing of the top took 4 h 47 min on 14
+  threads in run 042.
 - The top's timing repair after the tree and after global routing runs
   setup without reconvergence removal and with 40 ps more margin, which
   over-repairs paths whose launch and capture share their clock branch.
@@ -220,14 +215,12 @@ before its final report.
   is above the hand-off sheet's estimate of 15,000 (storage at the depths
   that the interfaces and credit loops fix, specification section 10.2),
   and the partition's 32,921 above 24,000.
-- ECO 1: the route of run 048 held every untouched net as a special wire,
-  against which the router applies no corner spacing or end-of-line rule
-  (59 router violations, 28 DRC markers). The script now keeps every net
-  ordinary and reroutes the nets of pins named in DRT-1231 stops, one more
-  per try (run 050). A try takes about an hour on 10 threads, because the
-  router's first pass reads the whole partition and finds 1,118 violations
-  on a database that its own route had left clean. How many tries the
-  partition needs is not known yet.
+- ECO 1 routes every signal net again from its guide (run 053), about 1 h
+  36 min on 10 threads, where the routes that kept untouched wires stopped
+  on DRT-1231 (run 050) or left spacing violations against held wires
+  (run 048). Every clock net is routed again too, so the tree's wires are
+  new and the port-register skew reads 44.1 ps against 24.3 ps before the
+  ECO, within the command's limit. Hold at FF keeps 0.6 ps.
 - ECO 2 (run 046): the script, the patched bench (which passes, with
   coverage and mutants, on the patched RTL and fails on the frozen RTL) and
   the equivalence and frozen checks on a placed copy of run 044 are done;
