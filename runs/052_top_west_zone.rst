@@ -149,8 +149,11 @@ there.
 5 Not done
 ----------
 
-Detailed routing of this database was started on 14 threads (see
-runs.csv for how far it went). The 7,070 hold delay cells are nearly eight
+Detailed routing of this database ran on 14 threads for two passes and
+was then stopped, with no routed database, because the session's time
+was up. The first pass took 38 min and left 41,462 violations (10,443 of
+them end-of-line keep-outs on M2), the second 50 min and 14,532. Run 038
+had 29,696 and 7,835 after its first two, and run 042 needed 20 passes. The 7,070 hold delay cells are nearly eight
 times what the tree step needed and have not been traced to their endpoints.
 The rank map keeps each axis uniform but not both at once, and a test of
 it on run 051's positions gave local densities up to 109% in bins of 5 x 6

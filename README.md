@@ -157,9 +157,10 @@ before its final report.
   (die 616.626 x 429.300 um): global routing then ends with no overflow
   twice, at -9.3 ps setup and -30.0 ps hold on its estimates after 7,070
   hold delay cells, whose number has not been explained, and 37 slew
-  pins. Its detailed route had not finished when the session's runs
-  ended (runs.csv). Detailed routing of the top took 4 h 47 min on 14
-  threads in run 042.
+  pins. Its detailed route was stopped after two passes (41,462, then
+  14,532 violations, 1 h 28 min on 14 threads), so it has no routed
+  database. Detailed routing of the top took 4 h 47 min on 14 threads in
+  run 042.
 - The top's timing repair after the tree and after global routing runs
   setup without reconvergence removal and with 40 ps more margin, which
   over-repairs paths whose launch and capture share their clock branch.
