@@ -108,21 +108,21 @@ reason = "outside resets, released through each domain's own synchronizer"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["control_request", "control_ack", "snapshot_request", "snapshot_ack"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "handshake request and acknowledge, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["control_word"]
 to     = ["refresh_enable"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "held control word, loaded when the synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["snapshot_word", "u_core_regs.held_ready"]
 to     = ["u_reg_file.snapshot"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "held counter snapshot, loaded through a gate enabled by the synchronized request"
 
 # ---------------------------------------------------------------- structure
