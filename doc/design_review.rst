@@ -206,5 +206,7 @@ directed cases of the partition testbench, and all of them pass.
      - None. The legalizer spreads the cells, with up to 2,000 sites of
        displacement allowed.
      - global route after placement, 1,534 overflow, none inside the box
-       (run 052), and the routed top, which has not been built
+       (run 052); the detailed route's last violations gathered at 78%
+       cell density in a 10 x 10 um tile of the box beside the primitive
+       queue (run 054)
      - open

@@ -1372,22 +1372,24 @@ Total                                           4          18
 The 22 cells lie well inside the limit of 150. Each new register joins the
 clock net and the scan chain of the register that it copies, so four chains
 grow by one flop each, and verdict_pass stays on the verdict register's
-gated branch. The figures below were measured on a copy of the placed top
-of run 044, with placement parasitics and ideal clocks at SS. Legalization
-with every existing cell locked moved no existing cell, and sign-off's
-equivalence check proved every register and output of the changed netlist
-equal to the synthesized patched RTL. The routed figures are taken when the
-ECO runs on the routed top.
+gated branch. The figures below were measured on a copy of the placed
+frozen top of run 052, with placement parasitics and ideal clocks at SS
+(run 054). Legalization with every existing cell locked moved no existing
+cell, and sign-off's equivalence check proved every register and output of
+the changed netlist equal to the synthesized patched RTL. The placed top's
+own worst setup path (-162.0 ps) is a link's reset copy, which the ECO does
+not touch. The routed figures are taken when the ECO runs on the routed
+top.
 
 ==============================================  ==========  ==========
 Figure                                          Base        ECO 2
 ==============================================  ==========  ==========
-Worst setup slack of the top (ps)               -26.0       -26.0
-Reject path through the gated hidden bit (ps)   +311.4      +274.7
-Reject path from verdict_pass (ps)              n/a         +293.6
-Input of verdict_pass, setup (ps)               n/a         +364.4
-Input of verdict_pass, hold (ps)                n/a         +81.8
-Worst hold slack of the top (ps)                -0.1        -0.1
+Worst setup slack of the top (ps)               -162.0      -162.0
+Reject path through the gated hidden bit (ps)   +404.0      +366.1
+Reject path from verdict_pass (ps)              n/a         +386.8
+Input of verdict_pass, setup (ps)               n/a         +423.2
+Input of verdict_pass, hold (ps)                n/a         +64.4
+Worst hold slack of the top (ps)                -0.2        -0.2
 ==============================================  ==========  ==========
 
 13.3 Rules for both
@@ -1488,14 +1490,9 @@ unchanged (section 10.2, run 052).
      - 614.466 x 427.140 um
 
 The partition's routed layout passes every sign-off group with its frozen
-RTL (run 041v). The top's last RTL change gave each group of result bits
-its own copies of the select registers (section 12.1), built the maxima
-with one compare per link (section 5.2) and kept the per-partition reset
-copies, which brought the top to 39,969 logic cells. The previous top RTL
-was routed and run through sign-off (run 042), and its remaining misses
-(hold at FF, clock slew on the register clock, signal slew on test_mode
-and the register read select) have their causes in the flow, not in the
-RTL. The frozen top is placed with setup within 12.6 ps at SS (run 043).
+RTL (run 049), and so does ECO 1 on it (run 053). The frozen top is placed
+and routed globally with no overflow (run 052). Its detailed route, its
+sign-off and ECO 2 on it are open (run 054).
 
 From the freeze on, a change to frozen RTL needs a reason from a report, a
 review or a failing test. ECO 1 is applied to the frozen partition and
