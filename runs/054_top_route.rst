@@ -16,7 +16,9 @@ repeats exactly.
 The violation count after each pass was::
 
     41462 14532 13223 3346 1676 1038 802 653 594 558
-    422 342 203 178 149 142 133 199
+    422 342 203 178 149 142 133 199 99 59
+    43 34 34 32 29 29 29 11 10 9
+    9 9 19 19 3 3 13
 
 The first passes fell as in run 042 (31,664, 8,070, 6,694, 899). From the
 sixth pass on, most of what was left lay in one 10 x 10 um tile of the
@@ -94,8 +96,9 @@ failed only on the bench figures, as the bench was not part of that run.
 4 Not done
 ----------
 
-The route had not ended when this record was written, so the top has no
-routed database from its frozen RTL, and its sign-off, flat timing, the
+The route had run 37 passes in 7 h 10 min and had not ended when this
+record was written (3 and 13 violations after the last two passes, all in
+the same tile), so the top has no routed database from its frozen RTL, and its sign-off, flat timing, the
 scan shift and four-state checks, the IR sum and ECO 2's layout and
 sign-off have not run on it. The crowded tile points at the move of the
 maxima table (flow/hzc_top/maxima_table.tcl), whose box density does not

@@ -22,9 +22,10 @@ The top and ECO 2 are not signed off. The frozen top RTL is placed with
 the super-tile maxima table and the early test in a 45 um west end zone,
 built through its tree and routed globally twice with no overflow, at -9.3
 ps setup and -30.0 ps hold at SS on the router's estimates (run 052). Its
-detailed route (run 054) fell from 41,462 violations to between 133 and
-199 in 18 passes, which gather in one crowded tile of that zone, and has
-no routed database yet. The top has therefore not been through sign-off,
+detailed route (run 054) fell from 41,462 violations to 3 in 35 passes
+and 13 in the 37th, all in one crowded tile of that zone, and had not
+ended when this was written, so there is no routed database of the frozen
+top yet. The top has therefore not been through sign-off,
 flat timing or ECO 2's layout, and its pending rows carry the figures of
 run 042, whose routed layout (picture above) is of the previous top RTL.
 ECO 2 (22 cells added, none moved) has run on the placed frozen top, where
