@@ -1013,10 +1013,18 @@ inside the limit, legalized and routed globally again. The repair reads the
 first route's estimates back from its SPEF and estimates the nets it
 changes from placement, because the router's incremental mode stopped the
 top three times (GRT-0116, GRT-0183 and GRT-0228). A repair on the routed
-database is no cheaper, since detailed routing in a new session routes
-every net again (run 040). What stays on the routed top is fixed by
+database was no cheaper in run 040, where detailed routing in a new session
+routed every net again. What stays on the routed top is fixed by
 threshold swaps as in the partition (section 10.1), with setup misses
 moved to faster flavours where hold keeps 10 ps.
+
+The top's detailed route takes longer than a run on this machine may last
+(over seven hours on 14 threads, run 054). The router therefore writes its
+database after every pass that leaves violations, and `make
+top-route-resume` continues from the newest one that reads back whole. The
+router keeps the wires of such a database. Its first three passes route
+only nets without wires, and the later ones rip up nets around violations
+as usual.
 
 11 Clocking
 ===========

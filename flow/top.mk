@@ -105,8 +105,34 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_MK_DIR)/hzc_top/globa
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/hzc_top/global_route_repair.tcl \
 	  RUN_LOG_NAME_STEM=5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_MK_DIR)/hzc_top/pre_detail_route.tcl
+	rm -rf $(TOP_SNAPSHOTS)
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# A detailed route stopped with the machine goes on from the newest snapshot
+# that reads back whole, since the newest can be cut off while it is written.
+# The resumed route keeps its own snapshots under a chain named after it.
+TOP_SNAPSHOTS := $(TOP_RESULTS)/drt_snapshots
+
+.PHONY: top-route-resume
+top-route-resume:
+	snapshot=""; \
+	for file in $$(ls -t $(TOP_SNAPSHOTS)/*/drt_iter*.odb 2>/dev/null); do \
+	  if echo 'if {[catch {read_db '"$$file"'}]} {exit 1}' \
+	     | $(OPENROAD) -no_init -exit >/dev/null 2>&1; then \
+	    snapshot=$$file; \
+	    break; \
+	  fi; \
+	  echo "top-route-resume: $$file does not read back"; \
+	done; \
+	test -n "$$snapshot" || { echo "top-route-resume: no snapshot"; exit 1; }; \
+	parent=$$(basename $$(dirname $$snapshot)); \
+	pass=$$(basename $$snapshot .odb | sed 's/drt_iter//'); \
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/hzc_top/detail_route_resume.tcl \
+	  RUN_LOG_NAME_STEM=5_2_route_$${parent}_$$pass \
+	  DRT_RESUME_FROM=drt_snapshots/$$parent/drt_iter$$pass.odb \
+	  DRT_SNAPSHOT_CHAIN=$${parent}_$$pass
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Threshold swaps are chosen between the fill and the final report
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_PROJECT)/flow/common/final_vt_swap.tcl \

@@ -134,6 +134,7 @@ export SKIP_GATE_CLONING      = 1
 export ENABLE_RESISTANCE_AWARE      = 1
 export PRE_GLOBAL_ROUTE_TCL         = $(TOP_FLOW)/pre_global_route.tcl
 export FASTROUTE_TCL                = $(TOP_FLOW)/fastroute.tcl
+export PRE_DETAIL_ROUTE_TCL         = $(TOP_FLOW)/pre_detail_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS          = 1
