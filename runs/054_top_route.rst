@@ -18,7 +18,8 @@ The violation count after each pass was::
     41462 14532 13223 3346 1676 1038 802 653 594 558
     422 342 203 178 149 142 133 199 99 59
     43 34 34 32 29 29 29 11 10 9
-    9 9 19 19 3 3 13
+    9 9 19 19 3 3 13 3 3 3
+    3 3 3 1 1 1
 
 The first passes fell as in run 042 (31,664, 8,070, 6,694, 899). From the
 sixth pass on, most of what was left lay in one 10 x 10 um tile of the
@@ -96,12 +97,14 @@ failed only on the bench figures, as the bench was not part of that run.
 4 Not done
 ----------
 
-The route had run 37 passes in 7 h 10 min and had not ended when this
-record was written (3 and 13 violations after the last two passes, all in
-the same tile), so the top has no routed database from its frozen RTL, and its sign-off, flat timing, the
-scan shift and four-state checks, the IR sum and ECO 2's layout and
-sign-off have not run on it. The crowded tile points at the move of the
-maxima table (flow/hzc_top/maxima_table.tcl), whose box density does not
-count the cells that stay in the box's rows or that the tree and the
-repairs add there. That was not changed, since a new placement would
-start the top's layout again.
+The route was cut off by the machine's stop in its 47th pass, after 8 h
+43 min, with one violation left (the M2 short between net16642 and
+net16408 at x 32.5, y 212.7 um, in the same tile) and no database
+saved, since the router writes one only when it ends. The top therefore
+has no routed database from its frozen RTL, and its sign-off, flat
+timing, the scan shift and four-state checks, the IR sum and ECO 2's
+layout and sign-off have not run on it. The crowded tile points at the
+move of the maxima table (flow/hzc_top/maxima_table.tcl), whose box
+density does not count the cells that stay in the box's rows or that the
+tree and the repairs add there. That was not changed, since a new
+placement would start the top's layout again.
