@@ -52,3 +52,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 053,hzc_part,gds (ECO 1),3.9,0,0.6,0,0,4810,"ECO 1 on run 049's partition with every signal net's wires destroyed and its guide kept: routed from 12,895 violations to none in eight passes (1 h 36 min, 10 threads), 11 threshold swaps; SIGNOFF PASS hzc_part_eco1 (29 passed), 80 cells added, 64 removed, none moved; port-register skew 44.1 ps (run 049: 24.3)"
 052,hzc_top,global route,-9.3,-41.4,-30.0,0,,,"frozen top RTL on run 049's views with the maxima table and early test moved into a box in a 45.144 um west zone and a 44.820 um spine (die 616.626 x 429.300 um): global route after placement 1,534 overflow (186,633 without the move on the old outline); tree -54.3 ps setup and -57.8 ps hold after 912 delay cells; both global routes with no overflow, repair with 7,070 hold delay cells; figures on the second route's estimates, 37 slew pins; detailed route stopped after two passes (41,462 then 14,532 violations, 1 h 28 min on 14 threads)"
 054,hzc_top,detailed route (stopped),,,,0,1,,"run 052's global route routed in detail on 14 threads, repeating run 052's first two passes exactly: 41,462 to 3 violations in 35 passes and 1 after the 44th to 46th, gathered in one 10 x 10 um tile of the west zone at 78% cell density (maxima table box, primitive queue, the table's clock gates and hold delay cells); cut off by the machine's stop in the 47th pass (8 h 43 min) with no database saved; ECO 2 trial on run 052's placed top: 22 cells added, none moved, equivalence and frozen checks pass, crossings pass once the handshake entries name shift mode too"
+055,hzc_top,detailed route,,,,0,9,,"run 052's global route routed in detail again on 14 threads with the database saved after every pass (pre_detail_route.tcl) for make top-route-resume: the first 32 passes repeat run 054's counts exactly (41,462 to 9, 6 h 33 min); still running when recorded, to be resumed from its newest snapshot"

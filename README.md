@@ -22,10 +22,12 @@ The top and ECO 2 are not signed off. The frozen top RTL is placed with
 the super-tile maxima table and the early test in a 45 um west end zone,
 built through its tree and routed globally twice with no overflow, at -9.3
 ps setup and -30.0 ps hold at SS on the router's estimates (run 052). Its
-detailed route (run 054) fell from 41,462 violations to 3 in 35 passes
-and 13 in the 37th, all in one crowded tile of that zone, and had not
-ended when this was written, so there is no routed database of the frozen
-top yet. The top has therefore not been through sign-off,
+detailed route (run 054) fell from 41,462 violations to one in 44 passes,
+all in one crowded tile of that zone, and was cut off by the machine's
+stop in the 47th pass without a saved database. The route now writes its
+database after every pass and `make top-route-resume` continues from the
+newest one (run 055, at 9 violations after 32 passes when this was written). There is no routed database of the frozen
+top yet, so the top has not been through sign-off,
 flat timing or ECO 2's layout, and its pending rows carry the figures of
 run 042, whose routed layout (picture above) is of the previous top RTL.
 ECO 2 (22 cells added, none moved) has run on the placed frozen top, where
@@ -103,7 +105,8 @@ checks. `make views` writes GDS, LEF, Liberty, netlist, SPEF and SDC of both
 levels to build/views. Other targets: `make cases` regenerates the bench
 cases, `make model` runs the Murphi models, and `part-STAGE` and `top-STAGE`
 take each level through one stage (`synth`, `place`, `cts`, `grt`, `route`,
-`final`, `gds`). Neither `make signoff` nor `make views` has yet run from a
+`final`, `gds`). `make top-route-resume` continues a stopped detailed
+route of the top from its newest snapshot. Neither `make signoff` nor `make views` has yet run from a
 clean checkout to its end.
 
 ## Layout of the repository
@@ -127,8 +130,9 @@ clean checkout to its end.
 
 Every miss stands in signoff/pending with its figure and cause.
 
-- Top layout: the detailed route of the frozen top (run 054) had not ended
-  when this was written. Its last violations lie where the primitive queue,
+- Top layout: the frozen top has no routed database yet. Its detailed
+  route takes over eight hours on 14 threads and is resumed from the
+  snapshot of its last pass (run 055). Its last violations lie where the primitive queue,
   the table's clock gates and the queue's hold delay cells share rows with
   the maxima table's box, at 78% cell density in a 10 x 10 um tile (design
   review row T2). Sign-off, flat timing, the scan shift and four-state
@@ -143,11 +147,12 @@ Every miss stands in signoff/pending with its figure and cause.
   repair churned for hours. Of the 7,982 delay cells on run 052's global-routed
   top, 6,799 sit at scan-in pins, whose paths from the previous flop's
   output carry no logic (run 054 record).
-- A repair round on a routed database costs a full detailed route with the
-  installed router, which routes every net again (ECO 1 routes every signal
-  net from its guide for that reason, about 1 h 36 min on 10 threads). The
-  top is therefore repaired after global routing and by threshold swaps on
-  the routed database, not by buffering after detailed routing.
+- A repair round on a routed database cost a full detailed route in run
+  040, where the router routed every net again, and ECO 1 routes every
+  signal net from its guide (about 1 h 36 min on 10 threads) because the
+  router stopped on pin access with the wires kept (run 050). The top is
+  therefore repaired after global routing and by threshold swaps on the
+  routed database, not by buffering after detailed routing.
 - ECO 1 routes the clock nets again, so the partition's port-register skew
   reads 44.1 ps after it against 24.3 ps before, within the command's limit.
 - The top's shift SDC times scan_en against core and against regclk with
