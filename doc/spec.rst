@@ -1500,7 +1500,7 @@ unchanged (section 10.2, run 052).
 The partition's routed layout passes every sign-off group with its frozen
 RTL (run 049), and so does ECO 1 on it (run 053). The frozen top is placed
 and routed globally with no overflow (run 052). Its detailed route, its
-sign-off and ECO 2 on it are open (run 054).
+sign-off and ECO 2 on it are open (runs 054 and 055).
 
 From the freeze on, a change to frozen RTL needs a reason from a report, a
 review or a failing test. ECO 1 is applied to the frozen partition and
